@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the requirements and the plan, and a second set of cases was raised later from the same two documents. Each row gives a failing case that they showed, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Per-packet waits held the whole pipeline at every full output, so the virus walked about 1.1 M packets/s and the IR run would have been signed off at a twentieth of the SRAM power.
+     - serious
+     - Each output has its own blocked timer; copies are diverted or dropped in the cycle they reach output control; the virus sets the waits to their minimum.
+     - ``workload`` (prints and checks its walk rate, fails below 12 M/s); ``emergency`` (other outputs keep their rate beside a dead one)
+   * - R2
+     - A default-routed packet detoured around a blocked link and then missed left 60 degrees off its line.
+     - serious
+     - A packet marked 10 arriving on link a is routed as if it had arrived on (a + 1) mod 6.
+     - ``emergency``
+   * - R3
+     - Changing the emergency mark flipped one bit under the packet parity, so the next node dropped every detoured packet.
+     - serious
+     - Output control recomputes the parity whenever it changes the mark.
+     - ``emergency`` (every packet leaving passes a header check)
+   * - R4
+     - A zeroed or tested slot (key 0, mask 0, route 0) matched every key with no destination, and the packet vanished uncounted.
+     - moderate
+     - Valid bit in the route word; a hit with no destination is a counted drop.
+     - ``drops`` (zeroed table, partly filled row)
+   * - R5
+     - Two back-to-back packets with frame held high could not be told apart.
+     - moderate
+     - Every packet ends with at least one idle beat; other frame lengths are a length error.
+     - ``framing``; every run checks the idle beat
+   * - R6
+     - A FIFO depth of 2 covered 42 of the 57 beats of the credit round trip, so a link ran at 74% of line rate.
+     - moderate
+     - ``PORT_FIFO_DEPTH`` is 4.
+     - ``link_rate`` (fails below 95% of line rate)
+   * - R7
+     - With staggered resets, tokens and credits sent to a partner still in reset were lost, and a transmitter with stale credits could overrun the FIFO.
+     - serious
+     - Token and acknowledge handshake; an end acts on the first token of a run, zeroes its credits and granted count, acknowledges and grants afresh.
+     - Murphi model (``make model``); ``reset_link``
+   * - R8
+     - ``spi_cs_n`` through an sclk synchronizer lost the first two command bits, and its rise cleared a request before the core took it.
+     - serious
+     - ``spi_cs_n`` clears only the bit counter and shift register, directly; a request and its address and data stay until acknowledged.
+     - ``spi``; ``reset_spi_chip``
+   * - R9
+     - The two halves of an asynchronous FIFO reset apart, so the core read stale entries and the receiver granted credits for full ones.
+     - serious
+     - A FIFO is emptied as a whole by either side's reset; reads and grants wait until both sides are out of reset.
+     - ``reset_core``; ``reset_link``
+   * - R10
+     - Per-packet timers let one output without credits queue every other output behind it.
+     - serious
+     - As R1, per-output timers.
+     - ``emergency``
+   * - R11
+     - A local packet marked 01 bypassed the lookup and left on a link; mark 11 had no rule.
+     - moderate
+     - The header check drops and counts local packets with any mark and every packet marked 11.
+     - ``drops``
+   * - R12
+     - After MBIST the directory still pointed at rows that now held March data.
+     - moderate
+     - The directory is cleared when MBIST starts; the valid bit of R4.
+     - ``mbist`` (traffic after MBIST sees only misses)
+   * - R13
+     - The flop count and the core size disagreed (8,550 against 7,800 flops).
+     - moderate
+     - Area redone from 8,550 scan flops; the core is sized from the synthesized netlist.
+     - trial synthesis, recorded in runs/
+   * - R14
+     - The virus power was set by the waits, and the local input was credit-limited to 4.17 M/s.
+     - moderate
+     - Per-output timers, minimum waits in the virus, credit counts of up to 4 on the local port.
+     - ``workload``
+   * - R15
+     - A stock clock tree over 3.5 mm of route from the southwest pad reached about 3.8 ns, over the 3.5 ns insertion limit.
+     - moderate
+     - Designed trunks placed by script, the tree builder only under the taps.
+     - clock tree run with the insertion and skew report
+   * - R16
+     - The 5 pF board load exceeds every output pad's Liberty limit.
+     - moderate
+     - The output pads' outside pins are held to the pads' table range, with the board load as the reason.
+     - sign-off electrical check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A router reset alone left the partners' credits valid, so they could send packets into a FIFO held in reset, or hold eight credits for four entries afterwards.
+     - serious
+     - A port whose FIFOs are in reset is down and sends tokens, so the partner cuts its packet short and zeroes its credits; it grants afresh when the core is released.
+     - Murphi model (core-only reset); ``reset_core``
+   * - S2
+     - A diverted copy and a normal copy of one packet needed the same link in the same cycle, and a single pending mask could keep only one of them.
+     - serious
+     - Separate pending masks; the normal copy is written first and the diverted copy in a later cycle.
+     - ``emergency``
+   * - S3
+     - An output FIFO held in link reset read as empty, so output control wrote copies into it and they vanished uncounted.
+     - serious
+     - An output FIFO reads as full while its port is down, so the wait, detour and drop rules apply.
+     - ``reset_link``
+   * - S4
+     - A single-domain reset cleared FIFO flops asynchronously while logic in the other domain was sampling them.
+     - serious
+     - A single-domain reset stops the other side through a synchronizer, and each side clears its own flops once both have stopped; only ``rst_n`` clears both sides directly.
+     - ``reset_core``; ``reset_link``
+   * - S5
+     - A link sending 72-bit packets returned one credit per 37 beats, which held 40-bit traffic the other way to 57% of line rate.
+     - moderate
+     - A transmitter sends all credits it owes, one idle beat each, before it starts its next packet.
+     - ``link_rate`` (72-bit out, 40-bit in)

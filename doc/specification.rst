@@ -1,0 +1,232 @@
+Fowey-MCR specification
+=======================
+
+Fowey-MCR is a standalone multicast spike router in IHP SG13G2. Each board node pairs one Fowey with a 16-core processor chip on the local port, and Fowey links the node to six neighbours in a triangular mesh. Packets are 40 or 72 bits (8-bit header, 32-bit key, optional 32-bit payload). The router looks each key up in a ternary table of 1,536 entries held in 12 SRAMs and sends copies to any set of the six links and the local cores, with default routing on a miss and emergency detours around blocked links.
+
+We build the chip as one flat level named ``fowey``, pads included. At about 32,000 cells a flat run fits one OpenROAD session, the core clock insertion delay is measured from the pad in one database, and the IR-drop limit is not shared between levels. The pins, packet format, protocols and registers are given in the Fowey-MCR interface note, which the testbench is written from.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``core_clk``
+     - 7.14 ns (140 MHz)
+     - 0.2 / 0.05 ns
+     - arbiter, walk, output control, core side of the FIFOs, registers, MBIST
+   * - ``link_clk``
+     - 20 ns (50 MHz)
+     - 0.6 / 0.05 ns
+     - receivers, transmitters, link side of the FIFOs, for the six links and the local port
+   * - ``spi_sclk``
+     - 100 ns (10 MHz)
+     - 3 / 0.05 ns
+     - SPI shift register and request hold
+
+The three clocks are mutually asynchronous. Every crossing is one of three kinds, each behind a wrapper: a two-flop synchronizer (``fowey_sync``) on a level, a Gray-coded FIFO pointer through ``fowey_sync``, or held data qualified by a synchronized toggle (SPI requests and answers). Crossings and ``rst_n`` are bounded by ``set_max_delay 7.14 -ignore_clock_latency``, with the hold check removed, so that no crossing takes longer than one core period.
+
+Modes are ``func``, ``shift`` and ``mbist``. In ``shift`` all three clock pads run at 20 MHz and ``test_mode`` and ``scan_en`` are 1. In ``mbist`` the clocks run at their functional rates and the SRAM BIST ports are active, which is a register setting and needs no pin.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts all three domain resets asynchronously, and each domain leaves reset through its own ``fowey_reset_sync``. Each domain can also be reset alone: the core datapath by ``CTRL.router_reset``, each port's link side by its ``CTRL.link_reset`` bit, and the SPI bit counter and shift register by ``spi_cs_n`` high. The interface note gives what each reset clears.
+
+An asynchronous FIFO is emptied when either of its sides is reset. A single-domain reset never clears the other side's flops directly. It asks the other side to stop through a synchronizer, and each side clears its own pointers once both have stopped, so no running flop sees a pointer change under it. Reads, writes and credit grants resume only when both sides are out of reset. A port whose FIFOs are in reset is down: its transmitter sends reset tokens, so the partner cuts short its packet and holds no credits, and its output FIFO reads as full to output control, so copies for it take the normal wait, detour and drop rules.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - 1
+     - round-robin grant over the seven input FIFOs, head read
+     - ``fowey_input_arbiter``
+   * - 2
+     - header check (parity, type, length, mark), bucket directory read
+     - ``fowey_input_arbiter``, ``fowey_bucket_directory``
+   * - 3
+     - row address registered at the 12 SRAM pins
+     - ``fowey_walk``
+   * - 4
+     - SRAM access, outputs registered in the channel
+     - ``fowey_walk``, ``fowey_slot_compare``
+   * - 5
+     - six ternary compares, first-hit priority, route word select
+     - ``fowey_slot_compare``, ``fowey_walk``
+   * - 6
+     - route parity, default and emergency routing
+     - ``fowey_output_control``
+   * - 7
+     - output FIFO writes
+     - ``fowey_output_control``
+
+A first-row hit takes 7 cycles from FIFO read to FIFO write, within the limit of 9, plus one per extra row. The SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner, so nothing but a register follows it in cycle 4. The row loop is one cycle: the next row address comes from registered state only (row counter and bucket end). Rows are read back to back to the end of the bucket, and the next packet's first row follows the last row with no bubble. A four-row bucket therefore costs four cycles, and the walk sustains 140 / 4 = 35 M packets/s against the 21 M/s of 40-bit packets that all seven ports can deliver (six links at 50 M / 21 beats plus the local port at 50 M / 6 beats).
+
+Lookup table
+~~~~~~~~~~~~
+
+The table has 256 rows of six ternary entries. Slot s of every row lives in key SRAM ``u_key`` (``RM_IHPSG13_1P_256x64_c2_bm_bist``) and route SRAM ``u_route`` (``RM_IHPSG13_1P_256x32_c2_bm_bist``) of slot s. The key SRAM word interleaves key bit i (column 2i) and mask bit i (column 2i + 1), so each compare bit takes two neighbouring DOUT pins and the compare logic sits under the pins. The route word carries a valid bit, so a zeroed or tested SRAM holds no entries, and an even parity bit that software writes and the hardware checks on every hit.
+
+The bucket directory is 64 entries of 11 bits in flops (base row and a row count of 0 to 4), indexed by six key bits at the position in ``CTRL.key_shift``. It is cleared by reset and when MBIST starts. Software writes a whole entry from three staging registers in one cycle to both SRAMs of its slot. The write takes priority over the walk, which waits that cycle, so a walk sees an entry before or after the write, never half of it.
+
+Routing rules
+~~~~~~~~~~~~~
+
+The interface note gives the rules in full. In short, a hit sends a copy to every link and core in the route word, a miss leaves on the link opposite its arrival, and a local-port miss is dropped. Each output has its own blocked timer. Once it reaches ``wait1`` a copy for link j is diverted to link (j + 1) mod 6 marked 01, and once it reaches ``wait1 + wait2`` the copy is dropped. A dead output therefore holds the pipeline once, for at most ``wait1 + wait2`` cycles, and never throttles the other outputs. A packet marked 01 takes its second detour leg without a lookup, and a packet marked 10 is routed as if it had arrived one link further clockwise, so a miss after a detour keeps its line. The parity bit is recomputed whenever the mark changes.
+
+Where a diverted copy and a normal copy of one packet need the same link, output control writes the normal copy first and the diverted one in a later cycle, keeping separate pending masks for the two kinds.
+
+Link protocol
+-------------
+
+A link carries 20 or 36 two-bit beats a packet, the local port 5 or 9 bytes in and 7 or 11 out (the core mask follows the header). Credits and the reset handshake travel in idle beats. The protocol was model-checked in Murphi before its RTL was written (``make model``). The model holds both ends and both directions of one link at a FIFO depth of 2, with link resets and core-only resets at either end at any time, staggered releases and tokens sent into a partner in reset. It checks that no FIFO overflows, that no credit is lost (no deadlock), and that packets arrive whole and in order. The results and what the model leaves out are in the section Protocol model results below.
+
+Throughput of one link
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 40-bit packet takes 20 beats and one idle beat, so a link carries at most 50 M / 21 = 2.38 M packets/s each way (line rate). A credit returns in an idle beat, and a transmitter sends all credits it owes before its next packet, so a stream of 72-bit packets out (37 beats each) still returns one credit per incoming 40-bit packet. The credit round trip is about 57 beats for 40-bit packets: 20 beats of packet, two synchronizers each way, arbitration, and a reverse packet in the way. A depth of 2 (42 beats of credit) would run a link at about 74% of line rate, so ``PORT_FIFO_DEPTH`` is 4 (84 beats).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Contents
+   * - ``fowey``
+     -
+     - chip top, the 75 pads grouped by edge
+   * - ``fowey_core``
+     - all
+     - reset synchronizers and the units below
+   * - ``fowey_port`` x7
+     - both
+     - one port: ``fowey_port_rx``, ``fowey_port_tx`` and two ``fowey_async_fifo``
+   * - ``fowey_port_rx``
+     - link
+     - deserializer, frame length check, credit grants, token and acknowledge decode
+   * - ``fowey_port_tx``
+     - link
+     - serializer, core mask insertion, credit insertion, handshake state
+   * - ``fowey_async_fifo`` x14
+     - both
+     - ``PORT_FIFO_DEPTH`` entries of flops, Gray pointers with a cycle of twice the depth, coordinated single-side reset
+   * - ``fowey_input_arbiter``
+     - core
+     - round-robin grant, header check
+   * - ``fowey_bucket_directory``
+     - core
+     - 64 x 11 bits
+   * - ``fowey_walk``, ``fowey_slot_compare`` x6
+     - core
+     - row issue, SRAM wrappers, DOUT registers, ternary compares, priority, MBIST result check
+   * - ``fowey_output_control``
+     - core
+     - routing rules, blocked timers, pending masks
+   * - ``fowey_registers``
+     - core
+     - register map, staging, counters, drop capture
+   * - ``fowey_spi_target``
+     - SPI
+     - shift register, request hold
+   * - ``fowey_mbist``
+     - core
+     - March C- with solid and checkerboard backgrounds
+   * - wrappers
+     -
+     - ``fowey_sram_key``, ``fowey_sram_route``, ``fowey_clock_gate``, ``fowey_sync``, ``fowey_reset_sync``
+
+Clock gates (``sg13g2_slgcp_1`` behind ``fowey_clock_gate``) sit on the FIFO entries, the serializer and deserializer shift registers, the bucket directory entries and the SRAM output registers.
+
+Test
+----
+
+The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs.
+
+``fowey_mbist`` drives the BIST ports of all 12 SRAMs at the core clock, with one idle cycle before and after ``A_BIST_EN`` changes. Each slot compares its own DOUT registers with the expected word, so only twelve fail flags run back to the register block. Software starts MBIST over SPI with the router disabled. The table is left all zero and must be reloaded. ``A_DLY`` is tied to 1 as the SRAM datasheet asks.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+The 12 SRAMs cover 6 x 93,181 + 6 x 49,489 = 856,000 um\ :sup:`2`. The planned 8,550 flops, as ``sg13g2_sdfrbp_1`` scan flops of 69 um\ :sup:`2`, cover 590,000 um\ :sup:`2`, and about 24,000 other cells about 260,000 um\ :sup:`2`, so about 0.85 mm\ :sup:`2` of standard cells. At 53% utilization the core is (0.856 + 0.85) / 0.53 = 3.22 mm\ :sup:`2`, about 1.80 mm square. The core size is set from the synthesized netlist, and the run records give the figure in force.
+
+Pad ring
+~~~~~~~~
+
+Pads are 80 um wide and 180 um deep, corners 180 um, and the bond pad and seal ring take another 140 um outside each pad row. The south edge holds the most pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads, in order
+     - Count
+   * - south (west to east)
+     - ``core_clk``, ``link_clk``, ``rst_n``, ``test_mode``, ``scan_en``, SPI (4), ``VDD``, ``VSS``, link 4 (6), link 5 (6)
+     - 23
+   * - east
+     - link 0 (6), ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, link 1 (6)
+     - 16
+   * - west
+     - link 2 (6), ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, link 3 (6)
+     - 16
+   * - north
+     - local port (18), ``VDD``, ``VSS``
+     - 20
+
+The south edge needs 23 x 80 + 2 x 180 + 2 x 140 = 2,480 um. A 1.80 mm core with the pad rows, offsets and a 40 um gap on each side gives 1.80 + 2 x (180 + 140 + 40) = 2.52 mm. The die is the larger of the two and square. Both clock pads sit at the west end of the south edge, beside the southwest corner, where the board's clock buffer is.
+
+SRAM block
+~~~~~~~~~~
+
+The SRAMs stand in the middle of the core as three face-to-face pairs of strips. A strip is ``u_key`` beside ``u_route`` of one slot, 784 + 417 = 1,201 um plus a 10 um gap. The lower strip of each pair is flipped so that both pin edges face a 100 um logic channel, which holds the DOUT registers, compares and address drivers of those two slots. Pairs stand back to back with a 20 um gap, so the block is about 1,211 by 3 x (2 x 118.8 + 100) + 2 x 20 = 1,053 um. The walk controller and the priority logic sit in the middle channel near the address pins. Port logic sits beside its pads: links 0 and 1 east of the block, 2 and 3 west, 4 and 5 south with SPI, MBIST and the reset logic, and the local port, arbiter and output control north.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script: large buffers about every 0.8 to 1 mm on Metal4 and Metal5 from the pad to tap points, ``core_clk`` to the middle channel and the four bands around the block, ``link_clk`` to the four edges. The tree builder builds only the leaf levels under each tap, with a fanout of at most 8. The ``core_clk`` budget is 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns against the 3.5 ns limit, with skew within 0.6 ns.
+
+Power grid
+~~~~~~~~~~
+
+A TopMetal1/TopMetal2 core ring is fed by the four core pad pairs. TopMetal1 straps run vertically and TopMetal2 straps horizontally across the core. Metal5 straps cross the SRAMs (whose supply pins are Metal4) and the logic channels, and Metal1 followpins feed the rows. Signals route on Metal1 to Metal5.
+
+Budgets
+-------
+
+IR drop
+~~~~~~~
+
+The limit is 2% (24 mV) at 1.25 times the power-virus power, which is 1.6% at the workload's own power, the sign-off limit. A walk step reads all 12 SRAMs, 454 pJ at typical (49.6 and 26.0 pJ each), which would be 64 mW if every cycle. In the power virus the waits are at their minimum, so output control never holds the pipeline and the inputs limit the walk to about 13 M packets/s of 72-bit packets, four rows each, about 24 mW in the SRAMs. We estimate 60 to 80 mW in all, about 80 mA at 1.25 times. These figures rest on typical SRAM energies and are estimates until the sign-off power run.
+
+Ports
+~~~~~
+
+A link output must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad: clock pad and tree (under 3 ns), clock-to-output, and the 16 mA pad into 5 pF (3.4 ns at slow). Link and local inputs have 2 ns of hold from the board, and the link tree's insertion of about 1.6 ns at slow must be covered by delay on the data path. No sg13g2 output pad is rated for 5 pF at slow (16 mA: 2.1 pF), so the output pads' outside pins are held to the pads' own table range in sign-off, with the board load as the reason.
+
+SRAM pins need hold padding: ``A_ADDR`` has -0.74 ns setup and 0.85 ns hold at slow.
+
+Verification
+------------
+
+The testbench is written from the interface note by an engineer who did not write the RTL. Its twelve runs cover normal traffic, emergency routing, drops, SPI access during traffic, each domain's reset alone in mid-traffic with an access in the first cycle after it ends, MBIST, the walk rate, the link rate and the power-virus workload. The Python reference model in ``model/`` generates the directed cases and their expected results. The design review table lists the test that covers each finding.
+
+Protocol model results
+~~~~~~~~~~~~~~~~~~~~~~
+
+To be completed with the model run.

@@ -1,0 +1,49 @@
+set_thread_count 4
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(BUILD_DIR)
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# CORNERS
+# Repair sees both ends: setup at slow, hold at fast.
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Pads and macros never serve as buffers, and the kit's plain gating cells are kept for the gates synthesis made.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 RM_IHPSG13_*}
+
+# A constraint that matches nothing stops the flow.
+proc read_mode_sdc {mode} {
+  utl::teeStringBegin
+  foreach file [list board $mode crossings] {
+    read_sdc constraints/$file.sdc
+  }
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^.*(?:not found|STA-0349|STA-0350|STA-0351|STA-0352).*$} $messages]
+  if {[llength $unmatched]} {
+    error "constraints of mode $mode name objects that do not exist:\n[join $unmatched \n]"
+  }
+}
+
+proc read_flow_sdc {} {
+  read_mode_sdc func
+  # The flow times func with the scan pins free, so that scan paths get hold repair too. scan_en and test_mode then
+  # start 2 ns after the core edge, a value the functional period can meet.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_input_delay 2.0 -clock core_clk [get_ports {test_mode scan_en}]
+}
+
+proc load_stage {odb} {
+  read_db $::build/$odb
+  read_flow_sdc
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
