@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF := signoff run signoff/fowey.toml -j $(THREADS)
 
-.PHONY: all test ci model signoff clean
+.PHONY: all test ci model model-test signoff clean
 
 all: place
 
@@ -13,8 +13,17 @@ all: place
 test:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/test
 
-model:
-	$(MAKE) -C murphi BUILD=$(CURDIR)/build/model
+# Murphi model of the link protocol, outside CI (apt package rumur)
+model: build/model/link
+	build/model/link
+
+build/model/link: murphi/link.m
+	mkdir -p build/model
+	rumur --threads $(THREADS) --output build/model/link.c murphi/link.m
+	cc -O2 -mcx16 -o $@ build/model/link.c -lpthread
+
+model-test:
+	python3 -m model.selftest
 
 # FLOW
 include flow/flow.mk

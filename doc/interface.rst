@@ -155,7 +155,7 @@ A packet is sent as consecutive beats with frame high.
      - 7 or 11
      - header, core mask bits 7:0, core mask bits 15:8, then the key and payload bytes, low byte first
 
-The core mask names the cores of the processor chip that receive the packet. A receiver that sees a frame-high run of any other length reports a length error, which the router counts and captures as a drop (reason ``length``). Beats after the 36th (the 9th on the local port) are ignored.
+The core mask names the cores of the processor chip that receive the packet. A receiver that sees a frame-high run of any other length reports a length error, which the router counts and captures as a drop (reason ``length``). Beats after the 36th (the 9th on the local port) are ignored. For such a frame the captured bits that never arrived read as 0, and the long bit is 1 when more than 20 beats (5 on the local port) arrived.
 
 Idle beats
 ~~~~~~~~~~
@@ -188,10 +188,11 @@ Credits
 
 Each receiver has an input FIFO of ``PORT_FIFO_DEPTH`` packets (4). A transmitter starts with no credits, spends one at the first beat of each packet and starts a packet only while it holds one.
 
-- A receiver grants one credit for each FIFO entry that is free and not already granted. Its transmitter sends the grants in idle beats. The count of granted credits not yet used falls by one at the first beat of each arriving packet.
+- A receiver grants one credit for each FIFO entry that is free and not already granted. A packet being received holds its entry from its first beat, so the receiver grants while the depth less the entries in use, less one for a packet in progress, less the granted credits not yet used, is above zero. Its transmitter sends the grants in idle beats. The count of granted credits not yet used falls by one at the first beat of each arriving packet.
 - A transmitter that owes credits sends them all before it starts its next packet: one idle beat for each credit on a link, one beat with up to four on the local port. A transmitter therefore never starves the opposite direction, whatever the packet lengths.
 - A transmitter removes a packet from its output FIFO after its last beat. A packet cut short by a reset token stays at the head of the FIFO and is sent again later.
 - A receiver grants nothing while its port is down (see below).
+- A partner must grant at most ``PORT_FIFO_DEPTH`` credits, which is also the width of the transmitter's credit count. A packet sent without a credit is not guarded against.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
@@ -199,7 +200,10 @@ Reset handshake
 Each end of a link is in one of three states: down, waiting for an acknowledge, and running.
 
 - An end is down while its link-side logic is reset (``rst_n``, or its link reset bit), or while either of its FIFOs is in reset (``rst_n``, the router reset bit, or its link reset bit). While down with its link logic running, it sends a token in every beat. While its link logic is itself in reset, it sends idle beats with code none. A down end ignores every beat it receives.
-- When an end leaves down, it sends one idle beat with code none and then repeats the token, waiting for an acknowledge. While waiting, it ignores frames and credits.
+- An end that goes down with its link logic running sends at least 8 tokens before it may leave down, even when the reset that took it down is shorter. A link reset bit takes effect on the link side only after one token has gone out, so the partner cuts its packet short rather than counting a length error.
+- When an end leaves down, it sends one idle beat with code none and then repeats the token, waiting for an acknowledge. While waiting, it ignores frames and credits. A token run that began while the end was down is not a new run when it comes up.
+- Every reset holds an end down at least until the acknowledge to its last token could have come back. For a reset that sends tokens, the 8 tokens cover it. For a link reset or ``rst_n``, the reset itself must last at least 16 link cycles, which any reset bit written over SPI does (a write takes 4 us).
+- A partner must answer a token within 8 beats (Fowey answers in 3). The acknowledge to the tokens sent while down then arrives while the end is still down and is ignored, so it is never taken for the acknowledge of the later run. Without this bound the partner's first grants would be counted as well as its second, and its FIFO could overflow.
 - A run of tokens is a series of consecutive token beats. An end acts only on the first token of a run: it drops any packet it is receiving, cuts short any packet it is sending, sets its credits and its granted count to zero, sends an acknowledge and enters the running state. It then grants every free entry again.
 - An acknowledge received while waiting puts the end into the running state, and it then grants its free entries. An acknowledge received while running is ignored.
 
@@ -223,7 +227,7 @@ The SPI target runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``s
      - command byte ``0aaaaaaa``, then 8 turnaround bits and 32 bits of any value
      - 16 zeros, then the 32 data bits
 
-``aaaaaaa`` is the register address. A write is requested after the 40th rising edge and a read after the 8th. The core answers a read well within the 8 turnaround bits. ``spi_cs_n`` high clears the bit counter and the shift register at once, and drives ``spi_miso`` low. A request already made, with its address and data, stays until the core has acknowledged it, so ``spi_cs_n`` may rise as soon as 10 ns after the last rising edge. ``spi_cs_n`` must stay high for at least 200 ns between transfers. Extra bits beyond the end of a transfer are ignored.
+``aaaaaaa`` is the register address. A write is requested after the 40th rising edge and a read after the 8th. The core answers a read well within the 8 turnaround bits. ``spi_cs_n`` high clears the bit counter and the shift register at once, and drives ``spi_miso`` low. ``spi_cs_n`` must be high while ``rst_n`` is low, because ``spi_sclk`` runs only during transfers and so cannot release a reset synchronizer. The request flag and its held fields leave reset during the first transfer after ``rst_n``, in time for that transfer's request. A request already made, with its address and data, stays until the core has acknowledged it, so ``spi_cs_n`` may rise as soon as 10 ns after the last rising edge. ``spi_cs_n`` must stay high for at least 200 ns between transfers. Extra bits beyond the end of a transfer are ignored.
 
 Registers
 ---------
@@ -282,12 +286,12 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Res
      - ``TABLE_WRITE``
      - W
      -
-     - bits 7:0 row, bits 10:8 slot (0 to 5): writes the staged entry
+     - bits 7:0 row, bits 10:8 slot (0 to 5): writes the staged entry; slots 6 and 7 are reserved and a write to them does nothing
    * - 0x0C
      - ``TABLE_READ``
      - W
      -
-     - bits 7:0 row, bits 10:8 slot: reads one entry into the three registers below
+     - bits 7:0 row, bits 10:8 slot: reads one entry into the three registers below; a read of slot 6 or 7 returns an undefined value
    * - 0x0D
      - ``READ_KEY``
      - R
@@ -347,7 +351,7 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Res
      - ``DROP_INFO``
      - RW
      - 0
-     - bit 0 ``valid``; bits 3:1 arrival port; bits 6:4 reason; bit 7 long packet; any write clears ``valid``
+     - bit 0 ``valid``; bits 3:1 arrival port; bits 6:4 reason; bit 7 long packet; any write clears ``valid`` and leaves the other fields
    * - 0x21 to 0x23
      - ``DROP_PACKET[i]``
      - R
@@ -495,7 +499,7 @@ Outcome where requests meet
 MBIST
 -----
 
-Software clears ``CTRL.enable``, writes 1 to ``MBIST`` bit 0 and polls ``STATUS`` until ``mbist_done`` is 1. ``mbist_busy`` is 1 meanwhile. MBIST runs a March C- test on all twelve SRAMs at once, first with all-zero background data and then with a checkerboard, through the SRAMs' BIST ports at the core clock. A ``mbist_fail`` bit is set for each SRAM that read a wrong word. The table is left all zero, so every entry is invalid, and the bucket directory is cleared at the start: software must reload both. A new start clears ``mbist_done`` and ``mbist_fail``. A start while ``enable`` is 1 or while MBIST runs is ignored.
+Software clears ``CTRL.enable``, writes 1 to ``MBIST`` bit 0 and polls ``STATUS`` until ``mbist_done`` is 1. ``mbist_busy`` is 1 meanwhile. MBIST runs a March C- test on all twelve SRAMs at once, first with all-zero background data and then with a checkerboard, through the SRAMs' BIST ports at the core clock. A ``mbist_fail`` bit is set for each SRAM that read a wrong word. The table is left all zero, so every entry is invalid, and the bucket directory is cleared at the start: software must reload both. A new start clears ``mbist_done`` and ``mbist_fail``. A start while ``enable`` is 1 or while MBIST runs is ignored. Setting ``enable`` while MBIST runs takes effect only when it is done.
 
 Resets
 ------
@@ -516,7 +520,7 @@ Resets
      - the link-side logic of port p and both of its FIFOs
      - when software clears the bit
    * - ``spi_cs_n`` high
-     - the SPI bit counter and shift register only
+     - the SPI bit counter, shift register and ``spi_miso``, and nothing else; ``rst_n`` does not clear them, so ``spi_cs_n`` is high during ``rst_n``
      - when ``spi_cs_n`` falls
 
 A FIFO is emptied when either of its sides is reset. A reset of one side alone first stops the other side, through a synchronizer, and the FIFO is emptied once both sides have stopped, so no running logic sees a pointer change under it. The FIFO is read, written or granted credits only once both sides are out of reset again. Software must hold ``router_reset`` and ``link_reset`` for at least 1 us. A register access is possible in the first core cycle after the router reset ends. A port is usable once ``STATUS.port_up`` shows it, a few link cycles after its handshake.

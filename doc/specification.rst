@@ -229,4 +229,12 @@ The testbench is written from the interface note by an engineer who did not writ
 Protocol model results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-To be completed with the model run.
+``make model`` checks ``murphi/link.m`` with Rumur: both ends and both directions of one link, each direction a wire of up to three beats in flight, a receive FIFO of depth 2 at each end, and up to three link or core-only resets at either end at any time after power-up. Packets are two beats long and every packet is followed by an idle beat. The run of the committed model explores 1,290,663 states in about 33 s on four threads and finds no error. It checks that no FIFO overflows, that no end holds more credits than the depth, that no packet arrives without a granted credit or is built from two packets' beats, that packets arrive in order with gaps only across a reset, that credits held plus credits and packets in flight equal the partner's granted count whenever both ends run, and that each end can always reach a packet start again. Seven cover points must be reached, so a model that stops producing traffic fails.
+
+The model found three faults in the plan's protocol, each now a rule of the interface note:
+
+- A receiver lowered its granted count at a packet's first beat but filled the entry only at the last, and granted the entry again in between. A packet in progress now holds its entry.
+- After two quick resets of one end, leftover tokens from the partner's earlier run completed the handshake before the end had sent a token of its own. A token run that began while an end was down is not a new run when it comes up.
+- An acknowledge does not say which reset it answers, and the idle codes have no room to say so. An acknowledge to tokens sent before a short reset completed the next handshake, and the partner's grants were then counted twice. Every reset now holds an end down until the acknowledge to its last token could have come back: at least 8 tokens for a reset that sends tokens, and at least 16 link cycles for a link reset. This rests on the fixed latency of the system-synchronous link.
+
+Each counterexample failed the model again when its fix was taken out. The model leaves out the packet length (two beats, not 20 or 36), the local port's multi-credit beats, the FIFO's clock crossing and grant delay, a reset hitting an end that is already down, and more than three resets. The two ends share no clock in the model, so it allows more timings than the real link. The liveness check shows that a packet start can always be reached, not that it happens under fair scheduling.

@@ -13,12 +13,9 @@ type
   -- FIRST and LAST have frame high, the rest are idle codes
   code: enum { FIRST, LAST, NONE, CREDIT, TOKEN, ACK };
 
-  -- announce and reply stand in for the round-trip timer
   beat: record
     kind: code;
     packet: number;   -- frames only
-    announce: boolean;  -- first beat after release
-    reply: boolean;     -- first beat sent after the partner announce arrived
   end;
 
   wire: record
@@ -42,11 +39,8 @@ type
     receiving: boolean;
     receive_packet: number;  -- while receiving
     after_token: boolean;    -- previous received beat was a token
-    deaf: boolean;           -- receiver waits out one round trip after release
-    reply_due: boolean;      -- partner announce arrived
     head: number;            -- output queue head, packets sent whole and unwritten
   end;
-
 
 var
   ends: array [end_id] of link_end;
@@ -93,9 +87,6 @@ var slot: 0..FLIGHT - 1;
 begin
   slot := wires[d].count;
   wires[d].beats[slot].kind := k;
-  wires[d].beats[slot].announce := k = NONE & ends[d].state = WAIT_ACK & !ends[d].announced;
-  wires[d].beats[slot].reply := ends[d].reply_due;
-  ends[d].reply_due := false;
   if k = FIRST | k = LAST then
     wires[d].beats[slot].packet := ends[d].head;
   end;
@@ -130,18 +121,6 @@ end;
 
 procedure enter_down(e: end_id; why: cause);
 begin
-  -- round trips of the previous release are void
-  for i: 0..FLIGHT - 1 do
-    if i < wires[e].count then
-      wires[e].beats[i].announce := false;
-    end;
-    if i < wires[partner(e)].count then
-      wires[partner(e)].beats[i].reply := false;
-    end;
-  end;
-  ends[partner(e)].reply_due := false;
-  ends[e].deaf := true;
-
   clear_end(e);
   ends[e].state := DOWN;
   ends[e].reason := why;
@@ -171,13 +150,11 @@ begin
       end;
 
     case WAIT_ACK:
-      if !me.announced then
+      if me.announced then
+        push(e, TOKEN);
+      else
         push(e, NONE);
         me.announced := true;
-      elsif me.deaf then
-        push(e, NONE);
-      else
-        push(e, TOKEN);
       end;
 
     case RUN:
@@ -259,6 +236,7 @@ begin
     me.outstanding := 0;
     me.ack_due := true;
     me.state := RUN;
+    undefine me.announced;
   endalias;
 end;
 
@@ -266,14 +244,7 @@ procedure receive(e: end_id; b: beat);
 var first_token: boolean;
 begin
   alias me: ends[e] do
-    if b.announce then
-      me.reply_due := true;
-    end;
-    if b.reply then
-      me.deaf := false;
-      return;
-    end;
-    if me.state = DOWN | me.deaf then
+    if me.state = DOWN then
       return;
     end;
 
@@ -314,7 +285,6 @@ begin
 
     if first_token then
       take_token(e);
-      undefine me.announced;
     end;
   endalias;
 end;
@@ -322,6 +292,7 @@ end;
 -- RULES
 ruleset e: end_id do
 
+  -- output queue empty or packet held back
   rule "send beat"
     wires[e].count < FLIGHT
   ==>
@@ -360,14 +331,17 @@ ruleset e: end_id do
     end;
   endruleset;
 
+  -- A reset lasts at least a round trip, so the acknowledge to any
+  -- token sent before it arrives while the end is still down.
   rule "release"
-    ends[e].state = DOWN
+    ends[e].state = DOWN & in_flight(e, TOKEN) = 0
+    & !ends[partner(e)].ack_due & in_flight(partner(e), ACK) = 0
   ==>
   begin
     ends[e].state := WAIT_ACK;
     undefine ends[e].reason;
     ends[e].announced := false;
-    ends[e].after_token := false;
+    ends[e].after_token := true;     -- a run already under way is not new
   end;
 
 endruleset;
@@ -382,7 +356,6 @@ begin
   for e: end_id do
     enter_down(e, LINK_RESET);
     ends[e].head := 0;
-    ends[e].reply_due := false;
   end;
   for e: end_id do
     gap_allowed[e] := false;
@@ -442,7 +415,7 @@ cover "both ends in reset"
 
 cover "one end runs, the other waits"
   exists e: end_id do
-    ends[e].state = RUN & ends[partner(e)].state = WAIT_ACK & !ends[partner(e)].deaf
+    ends[e].state = RUN & ends[partner(e)].state = WAIT_ACK
   end;
 
 cover "core reset under an incoming packet"
