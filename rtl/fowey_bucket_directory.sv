@@ -12,15 +12,12 @@ module fowey_bucket_directory (
     output logic [10:0]  bucket_read_data,
 
     // LOOKUP
-    input  logic [31:0]  lookup_key,
-    input  logic [4:0]   key_shift,
+    input  logic [5:0]   lookup_index,
     output logic [7:0]   lookup_base,
     output logic [2:0]   lookup_count
 );
 
     logic [63:0][10:0] bucket;
-    logic [31:0]       shifted_key;
-    logic [5:0]        lookup_index;
 
     // ENTRIES
     for (genvar b = 0; b < 64; b++) begin : entry
@@ -50,8 +47,6 @@ module fowey_bucket_directory (
     // READ PORTS
     assign bucket_read_data = bucket[bucket_index];
 
-    assign shifted_key = lookup_key >> key_shift;
-    assign lookup_index = shifted_key[5:0];
     assign lookup_base = bucket[lookup_index][7:0];
     assign lookup_count = bucket[lookup_index][10:8];
 

@@ -43,7 +43,7 @@ module fowey_core #(
 
     // PORTS
     logic [6:0]        in_valid;
-    logic [6:0][73:0]  in_word;
+    logic [6:0][74:0]  in_word;
     logic [6:0]        in_read;
     logic [6:0]        out_full;
     logic [6:0]        out_write;
@@ -54,6 +54,7 @@ module fowey_core #(
     logic [71:0]       header_packet;
     logic              header_long;
     logic [2:0]        header_port;
+    logic [5:0]        header_bucket;
     logic              header_drop;
     logic [2:0]        header_drop_reason;
     logic              packet_accepted;
@@ -204,6 +205,7 @@ module fowey_core #(
         .router_reset       (router_reset),
         .scan_en            (scan_en),
         .enable             (enable),
+        .key_shift          (key_shift),
         .in_valid           (in_valid),
         .in_word            (in_word),
         .in_read            (in_read),
@@ -211,6 +213,7 @@ module fowey_core #(
         .packet             (header_packet),
         .long_packet        (header_long),
         .port               (header_port),
+        .bucket             (header_bucket),
         .bucket_count       (bucket_count),
         .request            (walk_request),
         .request_count      (walk_count),
@@ -230,8 +233,7 @@ module fowey_core #(
         .bucket_index      (bucket_index),
         .bucket_write_data (bucket_write_data),
         .bucket_read_data  (bucket_read_data),
-        .lookup_key        (header_packet[39:8]),
-        .key_shift         (key_shift),
+        .lookup_index      (header_bucket),
         .lookup_base       (bucket_base),
         .lookup_count      (bucket_count)
     );

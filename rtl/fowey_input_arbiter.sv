@@ -5,10 +5,11 @@ module fowey_input_arbiter (
     input  logic             router_reset,
     input  logic             scan_en,
     input  logic             enable,
+    input  logic [4:0]       key_shift,
 
     // INPUT FIFO HEADS
     input  logic [6:0]       in_valid,
-    input  logic [6:0][73:0] in_word,         // {length_error, long, packet}
+    input  logic [6:0][74:0] in_word,         // {parity_error, length_error, long, packet}
     output logic [6:0]       in_read,
 
     // HEADER CHECK
@@ -16,6 +17,7 @@ module fowey_input_arbiter (
     output logic [71:0]      packet,
     output logic             long_packet,
     output logic [2:0]       port,
+    output logic [5:0]       bucket,          // bucket directory index of the key
     input  logic [2:0]       bucket_count,
     output logic             request,
     output logic [2:0]       request_count,
@@ -34,7 +36,8 @@ module fowey_input_arbiter (
     logic [6:0]  grant;
     logic [6:0]  grant_below;
     logic        read;
-    logic [73:0] read_word;
+    logic [74:0] read_word;
+    logic [31:0] read_key;
     logic [2:0]  read_port;
 
     // HEADER
@@ -66,10 +69,10 @@ module fowey_input_arbiter (
     assign in_read = grant & {7{read}};
 
     always_comb begin
-        read_word = 74'd0;
+        read_word = 75'd0;
         read_port = 3'd0;
         for (int p = 0; p < 7; p++) begin
-            read_word = read_word | ({74{grant[p]}} & in_word[p]);
+            read_word = read_word | ({75{grant[p]}} & in_word[p]);
             read_port = read_port | ({3{grant[p]}} & 3'(p));
         end
     end
@@ -115,10 +118,11 @@ module fowey_input_arbiter (
 
     // HEADER CHECK
     // Checked on the word as it is read, so the drop leaves the stage from a
-    // flop and the counters behind it get the whole cycle.
+    // flop and the counters behind it get the whole cycle. The receiver has
+    // already accumulated the packet parity.
     assign read_mark = read_word[5:4];
     assign length_error = read_word[73];
-    assign parity_error = !(^read_word[71:0]);     // bits above a short frame are 0
+    assign parity_error = read_word[74];
     assign type_error = (read_word[7:6] != 2'b00);
     assign flag_error = (read_word[1] != read_word[72]);
     assign mark_error = (read_mark == 2'b11) || ((read_port == 3'd6) && (read_mark != 2'b00));
@@ -136,7 +140,12 @@ module fowey_input_arbiter (
         end
     end
 
+    // The bucket index is taken here, so the directory read in the next cycle
+    // goes straight to the walk.
+    assign read_key = read_word[39:8] >> key_shift;
+
     always_ff @(posedge word_clk) begin
+        bucket <= read_key[5:0];
         long_packet <= read_word[72];
         packet <= read_word[71:0];
         port <= read_port;

@@ -19,9 +19,9 @@ module fowey_port #(
     input  logic                  link_reset,      // CTRL.link_reset of this port
     output logic                  port_up,         // handshake done and both FIFOs out of reset
 
-    // input FIFO head: {length_error, long, packet}
+    // input FIFO head: {parity_error, length_error, long, packet}
     output logic                  in_valid,
-    output logic [73:0]           in_word,
+    output logic [74:0]           in_word,
     input  logic                  in_read,
 
     // output FIFO tail: {core_mask, long, packet}; core_mask is used on the local port only
@@ -60,13 +60,13 @@ module fowey_port #(
 
     // INPUT FIFO
     logic                   in_write;
-    logic [73:0]            in_write_word;
+    logic [74:0]            in_write_word;
     logic [COUNT_WIDTH-1:0] in_free;
     logic                   in_write_running;
     logic                   in_read_running;
 
     fowey_async_fifo #(
-        .WIDTH (74),
+        .WIDTH (75),
         .DEPTH (DEPTH)
     ) u_in_fifo (
         .write_clk     (link_clk),

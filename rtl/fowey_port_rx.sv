@@ -15,7 +15,7 @@ module fowey_port_rx #(
     // input FIFO write side
     input  logic [COUNT_WIDTH-1:0] fifo_free,
     output logic                   fifo_write,
-    output logic [73:0]            fifo_word,      // {length_error, long, packet}
+    output logic [74:0]            fifo_word,      // {parity_error, length_error, long, packet}
 
     // to the transmitter
     output logic                   token,          // first token of a run
@@ -111,6 +111,20 @@ module fowey_port_rx #(
         end
     end
 
+    // PARITY
+    // Accumulated beat by beat, so the core's header check needs no 72-bit tree.
+    logic parity;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity <= 1'b0;
+        end else if (soft_reset || !running || !beat_frame) begin
+            parity <= 1'b0;
+        end else if (beat_count < BEAT_WIDTH'(LONG_BEATS)) begin
+            parity <= parity ^ (^beat_data);
+        end
+    end
+
     // FIFO WRITE
     // A frame ends at its first idle beat, unless that beat is a token,
     // which drops the frame.
@@ -120,7 +134,7 @@ module fowey_port_rx #(
     assign length_error = beat_count != BEAT_WIDTH'(SHORT_BEATS) && beat_count != BEAT_WIDTH'(LONG_BEATS);
     assign long_packet = beat_count > BEAT_WIDTH'(SHORT_BEATS);
     assign fifo_write = running && !beat_frame && receiving && !token;
-    assign fifo_word = {length_error, long_packet, packet};
+    assign fifo_word = {!parity, length_error, long_packet, packet};
 
     // CREDIT GRANTS
     // Every free entry that is neither granted nor taken by the frame

@@ -67,7 +67,7 @@ module fowey_walk (
     logic        walking;
     logic        advance;
     logic [1:0]  rows_left;
-    logic [7:0]  next_row;                    // kept apart from the pins across table accesses
+    logic [7:0]  walk_row;                    // row last issued, kept apart from the pins across table accesses
 
     // ROW STAGES
     logic        address_valid;
@@ -136,7 +136,7 @@ module fowey_walk (
             row_write <= 1'b0;
             row_read <= (request_count != 3'd0);
         end else if (advance) begin
-            row_address <= next_row;
+            row_address <= walk_row + 8'd1;
             row_select <= 6'h3F;
             row_write <= 1'b0;
             row_read <= 1'b1;
@@ -150,7 +150,7 @@ module fowey_walk (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rows_left <= 2'd0;
-            next_row <= 8'd0;
+            walk_row <= 8'd0;
             address_valid <= 1'b0;
             address_first <= 1'b0;
             address_last <= 1'b0;
@@ -163,14 +163,14 @@ module fowey_walk (
             address_entry <= 1'b0;
         end else if (accept) begin
             rows_left <= (request_count == 3'd0) ? 2'd0 : 2'(request_count - 3'd1);
-            next_row <= request_base + 8'd1;
+            walk_row <= request_base;
             address_valid <= 1'b1;
             address_first <= 1'b1;
             address_last <= (request_count <= 3'd1);
             address_entry <= write_pointer;
         end else if (advance) begin
             rows_left <= rows_left - 2'd1;
-            next_row <= next_row + 8'd1;
+            walk_row <= walk_row + 8'd1;
             address_valid <= 1'b1;
             address_first <= 1'b0;
             address_last <= (rows_left == 2'd1);
