@@ -10,7 +10,7 @@ module fowey_slot_compare (
     input  logic [31:0]  route_data,          // route SRAM DOUT
 
     // COMPARE
-    input  logic [31:0]  lookup_key,
+    input  logic [31:0]  lookup_key,          // key of the row on DOUT, captured with it
     output logic         hit,
     output logic [63:0]  key_word,
     output logic [31:0]  route_word,
@@ -28,6 +28,7 @@ module fowey_slot_compare (
     // check is 1 in t + 2 while these registers still hold it.
 
     logic dout_clk;
+    logic [31:0] key;
     logic [31:0] match;
 
     // DOUT REGISTERS
@@ -38,15 +39,18 @@ module fowey_slot_compare (
         .gated_clk (dout_clk)
     );
 
+    // Each slot keeps its own copy of the key beside its DOUT registers, so the
+    // compare cycle starts from local flops only.
     always_ff @(posedge dout_clk) begin
         key_word <= key_data;
         route_word <= route_data;
+        key <= lookup_key;
     end
 
     // TERNARY COMPARE
     always_comb begin
         for (int i = 0; i < 32; i++) begin
-            match[i] = !key_word[2 * i + 1] || (key_word[2 * i] == lookup_key[i]);
+            match[i] = !key_word[2 * i + 1] || (key_word[2 * i] == key[i]);
         end
     end
 

@@ -96,7 +96,7 @@ module fowey_walk (
     logic [5:0][31:0]  route_word;
     logic [5:0]        fail_key;
     logic [5:0]        fail_route;
-    logic [31:0]       compare_key;
+    logic [31:0]       row_key;               // key of the row on DOUT
     logic              row_hit;
     logic [23:0]       row_route;
 
@@ -237,7 +237,7 @@ module fowey_walk (
         end
     end
 
-    assign compare_key = entry_packet[compare_entry][39:8];
+    assign row_key = entry_packet[dout_entry][39:8];
 
     for (genvar s = 0; s < 6; s++) begin : slot
         logic [63:0] key_data;
@@ -284,7 +284,7 @@ module fowey_walk (
             .capture    (dout_capture[s] || bist_capture),
             .key_data   (key_data),
             .route_data (route_data),
-            .lookup_key (compare_key),
+            .lookup_key (row_key),
             .hit        (slot_hit[s]),
             .key_word   (key_word[s]),
             .route_word (route_word[s]),
