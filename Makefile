@@ -27,6 +27,7 @@ model-test:
 
 # FLOW
 include flow/flow.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf build/*

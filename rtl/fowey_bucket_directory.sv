@@ -18,6 +18,7 @@ module fowey_bucket_directory (
 );
 
     logic [63:0][10:0] bucket;
+    logic [10:0]       lookup_entry;
 
     // ENTRIES
     for (genvar b = 0; b < 64; b++) begin : entry
@@ -47,7 +48,8 @@ module fowey_bucket_directory (
     // READ PORTS
     assign bucket_read_data = bucket[bucket_index];
 
-    assign lookup_base = bucket[lookup_index][7:0];
-    assign lookup_count = bucket[lookup_index][10:8];
+    assign lookup_entry = bucket[lookup_index];
+    assign lookup_base = lookup_entry[7:0];
+    assign lookup_count = lookup_entry[10:8];
 
 endmodule

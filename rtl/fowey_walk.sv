@@ -97,6 +97,9 @@ module fowey_walk (
     logic [5:0]        fail_key;
     logic [5:0]        fail_route;
     logic [31:0]       row_key;               // key of the row on DOUT
+    logic [75:0]       row_packet;
+    logic [75:0]       head_entry;
+    logic [63:0]       read_key_word;
     logic              row_hit;
     logic [23:0]       row_route;
 
@@ -237,7 +240,8 @@ module fowey_walk (
         end
     end
 
-    assign row_key = entry_packet[dout_entry][39:8];
+    assign row_packet = entry_packet[dout_entry];
+    assign row_key = row_packet[39:8];
 
     for (genvar s = 0; s < 6; s++) begin : slot
         logic [63:0] key_data;
@@ -311,7 +315,7 @@ module fowey_walk (
     always_comb begin
         row_route = 24'd0;
         for (int s = 0; s < 6; s++) begin
-            row_route = row_route | ({24{first_hit[s]}} & route_word[s][23:0]);
+            row_route = row_route | ({24{first_hit[s]}} & 24'(route_word[s]));
         end
     end
 
@@ -400,9 +404,10 @@ module fowey_walk (
     end
 
     assign head_valid = (entry_count != 2'd0) && entry_done[read_pointer];
-    assign head_packet = entry_packet[read_pointer][71:0];
-    assign head_long = entry_packet[read_pointer][72];
-    assign head_port = entry_packet[read_pointer][75:73];
+    assign head_entry = entry_packet[read_pointer];
+    assign head_packet = head_entry[71:0];
+    assign head_long = head_entry[72];
+    assign head_port = head_entry[75:73];
     assign head_hit = entry_hit[read_pointer];
     assign head_route = entry_route[read_pointer];
     assign empty = (entry_count == 2'd0) && (entry_rows == 2'd0);
@@ -411,10 +416,12 @@ module fowey_walk (
     assign table_read_valid = table_read_stage[2];
     assign table_read_route = route_word[table_read_slot];
 
+    assign read_key_word = key_word[table_read_slot];
+
     always_comb begin
         for (int i = 0; i < 32; i++) begin
-            table_read_key[i] = key_word[table_read_slot][2 * i];
-            table_read_mask[i] = key_word[table_read_slot][2 * i + 1];
+            table_read_key[i] = read_key_word[2 * i];
+            table_read_mask[i] = read_key_word[2 * i + 1];
         end
     end
 

@@ -1,0 +1,40 @@
+# PROJECT CHECKS
+# What sign-off does not measure. Results go to build/checks/.
+
+CHECKS_BUILD := build/checks
+CHECKS_OPENROAD := openroad -python -exit -no_init -threads 4
+CHECKS_ODB ?= build/fowey/4_gpl.odb
+CHECKS_NETLIST ?= build/fowey/synth.v
+CHAINS ?= 1
+CHECKS_SIGNOFF_BENCH := $(CHECKS_BUILD)/signoff_bench/bench
+
+.PHONY: xcheck xcheck-netlist check-floorplan mbist-fault utilization
+
+# FOUR-STATE SIMULATION
+xcheck:
+	python3 scripts/xcheck.py --out $(CHECKS_BUILD)/xcheck/rtl
+
+xcheck-netlist: synth
+	python3 scripts/xcheck.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_BUILD)/xcheck/netlist
+
+# FLOORPLAN AND SCAN TARGETS
+# CHAINS=0 turns the unstitched chains into a note until scan stitching lands.
+check-floorplan:
+	@mkdir -p $(CHECKS_BUILD)
+	ODB=$(CHECKS_ODB) CHAINS=$(CHAINS) $(CHECKS_OPENROAD) scripts/check_floorplan.py 2>&1 | tee $(CHECKS_BUILD)/check_floorplan.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 $(CHECKS_BUILD)/check_floorplan.log | grep -qx "check-floorplan PASS"
+
+utilization:
+	@ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) scripts/utilization.py 2>&1 | grep -v "^OpenROAD\|^Features\|^This program\|^Components"; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# MBIST WITH A FAULTY SRAM
+# The sign-off bench build is reused with route SRAM 3 replaced by a model with a stuck data bit. STATUS bit 11
+# (mbist_fail of route SRAM 3) must be the only fail bit.
+$(CHECKS_SIGNOFF_BENCH)/build.log.cmd: design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') $(wildcard tb/*.svh)
+	signoff run signoff/fowey.toml --only design,bench -j 4 --out $(CHECKS_BUILD)/signoff_bench
+	test -f $@
+
+mbist-fault: $(CHECKS_SIGNOFF_BENCH)/build.log.cmd
+	python3 scripts/mbist_fault.py --bench $(CHECKS_SIGNOFF_BENCH) --model tests/cases/sram_route_stuck_bit.v \
+	  --fail-bit 11 --out $(CHECKS_BUILD)/mbist_fault
