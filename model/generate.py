@@ -140,6 +140,9 @@ def emergency():
                              (to_four, rt.route_word(0x10)), (to_five, rt.route_word(0x20)),
                              (to_three, rt.route_word(0x08)), (hit_mixed, rt.route_word(0x02, 0x0400))])
     script.bucket(5, 60, 1)
+    to_link = 0x410
+    load_row(script, 61, 15, [(to_link + link, rt.route_word(1 << link)) for link in range(6)])
+    script.bucket(15, 61, 1)
     script.clear_counters()
 
     # diverted copies with link 2 dead
@@ -166,6 +169,22 @@ def emergency():
     script.quiet()
     script.action(sc.EXPECT_DIVERTS, d=6)
     script.action(sc.EXPECT_PAIRS, d=1)
+    script.tally(sc.TALLY_DIVERTS_EXACT)
+
+    # every link full in turn, and a divert count past 32 read exactly
+    script.action(sc.ALLOW, b=0x3F, c=1)
+    expected = 6
+    for link in range(rt.LINKS):
+        script.action(sc.HOLD, b=link)
+        for number in range(14):
+            tag += 1
+            bits, length = random_packet(generator, to_link + link, 15, tag, long=False)
+            script.send((link + 3) % 6, bits, length)
+        script.action(sc.WAIT_NS, d=7000)
+        script.action(sc.RELEASE, b=link)
+        script.quiet()
+        expected += 4
+        script.action(sc.EXPECT_DIVERTS, d=expected, note="link %d full" % link)
     script.tally(sc.TALLY_DIVERTS_EXACT)
 
     # dropped copies with links 2 and 3 dead
@@ -339,8 +358,19 @@ def spi():
     script.write(rt.BUCKET + 9, 0xFFFFFFFF)
     script.read(rt.BUCKET + 9, note="count stored as 4")
     script.write(rt.BUCKET + 9, 0)
+
+    # every bit of the RW registers both ways
+    script.write(rt.CTRL, (5 << 9) | 1)
+    script.read(rt.CTRL)
+    script.write(rt.CTRL, 26 << 9)
+    script.read(rt.CTRL)
+    for pattern in (0xAAAAAAAA, 0x55555555):
+        script.write(rt.WAIT, pattern)
+        script.read(rt.WAIT)
     for address, value in ((rt.STAGE_KEY, 0xA5A5F00F), (rt.STAGE_MASK, 0x5A5A0FF0), (rt.STAGE_ROUTE, 0x00C0FFEE)):
         script.write(address, value)
+        script.read(address)
+        script.write(address, ~value & 0xFFFFFFFF)
         script.read(address)
     script.write(rt.CTRL, 1 | (SHIFT << 9))
     script.write(rt.WAIT, WAIT_LONG)
@@ -431,12 +461,20 @@ def reset_core():
     script.action(sc.WAIT_NS, d=6000)
     script.action(sc.ROUTER_RESET_ON)
     script.read(rt.ID, note="registers during the router reset")
+    script.read(rt.CTRL, value=script.model.read(rt.CTRL) | 0x2, note="router_reset set")
     script.action(sc.ROUTER_RESET_OFF)
     script.read(rt.CTRL, note="first access after the router reset")
     script.read(rt.WAIT)
     script.quiet()
     script.action(sc.EXPECT_CUTS, b=0x7F, d=1)
     reset_traffic(script, generator, 6, tag=0x80)
+    script.quiet()
+    script.tally()
+
+    # release as early as the registers allow, with traffic waiting in every partner
+    script.action(sc.ROUTER_RESET_ON, c=1)
+    reset_traffic(script, generator, 6, tag=0xA0, gap=0)
+    script.action(sc.ROUTER_RESET_OFF)
     script.quiet()
     script.tally()
     return script
@@ -446,23 +484,57 @@ def reset_link():
     generator = random.Random(6)
     script = start("reset_link", wait=300 | (300 << 16))
     reset_table(script)
+    # local packets to no destination are dropped at once, so the local partner never waits for credit
+    load_row(script, 91, 16, [(0x810, rt.route_word(0, 0))] + [None] * 5)
+    script.bucket(16, 91, 1)
     script.clear_counters()
     script.action(sc.ALLOW, b=0x42, c=3)
+    script.action(sc.JUNK, b=6, d=5, note="frames before every acknowledge")
     for port, first, count in ((1, 0x00, 24), (6, 0x60, 60)):
         others = [other for other in range(rt.PORTS) if other != port]
         tag = reset_traffic(script, generator, 20, ports=others, tag=first, gap=80)
         for number in range(count):
             tag = (tag + 1) & 0xFF
-            bits, length = random_packet(generator, 0x800 + generator.randrange(6), 11, tag, long=True)
+            if port == rt.LOCAL:
+                bits, length = random_packet(generator, 0x810, 16, tag, long=True)
+            else:
+                bits, length = random_packet(generator, 0x800 + generator.randrange(6), 11, tag, long=True)
             script.send(port, bits, length)
         script.action(sc.WAIT_NS, d=5000)
         script.action(sc.LINK_RESET_ON, b=port)
         script.action(sc.LINK_RESET_OFF, b=port)
         script.read(rt.CTRL, note="first access after the link reset")
         script.quiet()
-        if port != rt.LOCAL:
-            script.action(sc.EXPECT_CUTS, b=1 << port, d=1)
-    reset_traffic(script, generator, 6, tag=0xC0)
+        script.action(sc.EXPECT_CUTS, b=1 << port, d=1)
+    script.action(sc.JUNK, b=6, c=3, d=0)
+    script.action(sc.ALLOW, b=0, c=0)
+
+    # every other link alone, with traffic in both directions; on link 5 the partner is down across the
+    # router's release, so its first token reaches a router end that waits for an acknowledge
+    tag = 0xC0
+    for port in (0, 2, 3, 4, 5):
+        tag = reset_traffic(script, generator, 2, tag=tag, gap=10)
+        script.action(sc.WAIT_NS, d=1000)
+        script.action(sc.LINK_RESET_ON, b=port)
+        script.read(rt.CTRL, value=script.model.read(rt.CTRL) | (0x4 << port), note="link_reset set")
+        if port == 5:
+            script.partner_reset(port, [(sc.STEP_DOWN, 60)] * 5 + [(sc.STEP_UP, 1)], at_once=True,
+                                 note="partner down across the release")
+        script.action(sc.LINK_RESET_OFF, b=port)
+        script.quiet()
+
+    # the partner end resets itself twice while its tokens are on the wire
+    twice = [(sc.STEP_DOWN, 10), (sc.STEP_UP, 3), (sc.STEP_DOWN, 10), (sc.STEP_UP, 1)]
+    # a one-cycle reset of the partner's link side just after its first token
+    link_cycle = [(sc.STEP_DOWN, 1), (sc.STEP_LINK, 1), (sc.STEP_DOWN, 8), (sc.STEP_UP, 1)]
+    for steps, ports, note in ((twice, (2, 0, 4, 6), "two quick resets"),
+                               (link_cycle, (5, 6, 1, 3), "one-cycle link reset after the first token")):
+        tag = reset_traffic(script, generator, 3, tag=tag, gap=0)
+        script.action(sc.WAIT_NS, d=300)
+        for port in ports:
+            script.partner_reset(port, steps, note=note)
+        script.quiet()
+    reset_traffic(script, generator, 6, tag=tag)
     script.quiet()
     script.tally()
     return script
@@ -513,11 +585,17 @@ def mbist():
     tag = reset_traffic(script, generator, 4, tag=tag)
     script.quiet()
     script.write(rt.CTRL, SHIFT << 9)
+    # every bucket entry holds its own value until MBIST clears them all
+    for index in range(64):
+        script.write(rt.BUCKET + index, ((index * 0x9D + 0x35) & 0xFF) | (((index + 3) % 8) << 8))
+    for index in range(64):
+        script.read(rt.BUCKET + index)
     script.write(rt.MBIST, 1)
     script.read(rt.STATUS, value=0x2, mask=0x3, note="busy")
-    script.poll(rt.STATUS, 0x1, 0x3FFF, 400)
+    script.poll(rt.STATUS, 0x1, 0x3FFF, 400, zero=0x3FFC)
     script.read(rt.STATUS, mask=0x3FFF, note="done, no fail bit")
-    script.read(rt.BUCKET + 11, note="directory cleared")
+    for index in range(64):
+        script.read(rt.BUCKET + index, note="directory cleared" if index == 0 else None)
     script.write(rt.CTRL, 1 | (SHIFT << 9))
     script.clear_counters()
     tag = reset_traffic(script, generator, 4, tag=tag)
@@ -533,7 +611,7 @@ def mbist():
     script.write(rt.CTRL, SHIFT << 9)
     script.write(rt.MBIST, 1, note="second start")
     script.read(rt.STATUS, value=0x2, mask=0x3, note="busy, done cleared")
-    script.poll(rt.STATUS, 0x1, 0x3FFF, 400)
+    script.poll(rt.STATUS, 0x1, 0x3FFF, 400, zero=0x3FFC)
     script.read(rt.STATUS, mask=0x3FFF)
     return script
 

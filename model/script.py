@@ -36,6 +36,13 @@ WINDOW_START = 23
 WINDOW_END = 24
 EXPECT_CUTS = 25
 EXPECT_ALTERNATIVES = 26
+PARTNER_RESET = 27
+JUNK = 28
+
+# PARTNER RESET STEPS
+STEP_DOWN = 0
+STEP_LINK = 1
+STEP_UP = 2
 
 # PACKET FLAGS
 WALKED = 1
@@ -82,8 +89,9 @@ class Script:
             value = self.model.read(address)
         self.record(READ, a=address, w1=value & mask, w2=mask, note=note)
 
-    def poll(self, address, value, mask, limit_us):
-        self.record(POLL, a=address, d=limit_us, w1=value, w2=mask)
+    def poll(self, address, value, mask, limit_us, zero=0):
+        """Reads until the masked value matches; bits of zero must read 0 at every read."""
+        self.record(POLL, a=address, d=limit_us, w1=value, w2=mask, w3=zero)
 
     def entry(self, row, slot, key, mask, route, note=None):
         """Table entry through the staging registers, as the bench writes it."""
@@ -134,6 +142,15 @@ class Script:
             length = copy.length
             cores |= copy.cores
         return mask, header, cores, length
+
+    def partner_reset(self, port, steps, at_once=False, note=None):
+        """Own resets of the partner end: (kind, beats) steps, up to eight; at_once returns without waiting."""
+        argument = 0
+        assert len(steps) <= 8
+        for index, (kind, beats) in enumerate(steps):
+            assert 0 < beats < 64
+            argument |= ((kind << 6) | beats) << (8 * index)
+        self.action(PARTNER_RESET, b=port, c=1 if at_once else 0, d=len(steps), w1=argument, note=note)
 
     def quiet(self, limit_us=400):
         self.record(QUIET, d=limit_us)
