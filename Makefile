@@ -5,13 +5,13 @@ export TMPDIR := /tmp
 THREADS ?= 4
 SIGNOFF := signoff run signoff/fowey.toml -j $(THREADS)
 
-.PHONY: all test ci model model-test signoff clean
+.PHONY: all test ci early model model-test signoff clean
 
 all: place
 
 # VERIFICATION
 test:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/test
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Murphi model of the link protocol, outside CI (apt package rumur)
 model: build/model/link
@@ -28,6 +28,11 @@ model-test:
 # FLOW
 include flow/flow.mk
 include scripts/checks.mk
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps in every mode and corner on the globally placed database.
+early: build/fowey/4_gpl.odb
+	$(SIGNOFF) --early build/fowey/4_gpl.odb --out build/signoff/early
 
 clean:
 	rm -rf build/*

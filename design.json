@@ -82,7 +82,9 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/board.sdc",
+      "constraints/func.sdc",
+      "constraints/crossings.sdc"
     ]
   },
   "goal": {

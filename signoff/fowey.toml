@@ -26,15 +26,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/board.sdc", "constraints/func.sdc", "constraints/crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/board.sdc", "constraints/shift.sdc", "constraints/crossings.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/board.sdc", "constraints/mbist.sdc", "constraints/crossings.sdc"]
 
 # MACROS
 [[macro]]
