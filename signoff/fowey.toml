@@ -2,9 +2,13 @@ include = "signoff/fowey.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage other than the final one serves the logic checks while the back end is built.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/fowey/synth.v"
-odb = "build/fowey/final.odb"
+odb = "build/fowey/$stage.odb"
 gds = "build/fowey/final.gds"
 
 # CORNERS
@@ -52,3 +56,46 @@ reason = "the board load of 5 pF exceeds every sg13g2 output pad's Liberty limit
 [power]
 mode = "func"
 workload = "test=workload"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_link_reset.stage1", "u_core.u_link_reset.stage2", "u_core.u_spi_reset.stage1", "u_core.u_spi_reset.stage2"]
+modes = ["func", "mbist"]
+reason = "rst_n is asynchronous at its pad; each domain releases it through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.port[*].u_port.u_in_fifo.read_gray", "u_core.port[*].u_port.u_in_fifo.write_gray", "u_core.port[*].u_port.u_out_fifo.read_gray", "u_core.port[*].u_port.u_out_fifo.write_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing a step, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.port[*].u_port.u_in_fifo.read_state", "u_core.port[*].u_port.u_in_fifo.write_state", "u_core.port[*].u_port.u_out_fifo.read_state", "u_core.port[*].u_port.u_out_fifo.write_state", "u_core.port[*].u_port.u_in_fifo.write_wrap", "u_core.port[*].u_port.u_out_fifo.write_wrap"]
+reason = "each FIFO side's reset handshake state steps one bit at a time and crosses through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.port[*].u_port.u_tx.running", "u_core.u_registers.link_reset"]
+reason = "port running flag to the core and link reset bits to the link side are levels held for many cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_registers.spi_acknowledge", "u_core.u_spi.request"]
+reason = "SPI request and acknowledge are toggles, one change per transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.port[*].u_port.u_in_fifo.entries", "u_core.port[*].u_port.u_out_fifo.entries"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.address", "u_core.u_spi.write", "u_core.u_spi.write_data"]
+reason = "the SPI request's fields are held from before its toggle until the synchronized acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_registers.spi_read_data"]
+reason = "read data is held from before the acknowledge toggle and taken only once the synchronized acknowledge matches the request"
