@@ -27,7 +27,9 @@ model-test:
 
 # FLOW
 include flow/flow.mk
+include flow/scan.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the globally placed database.

@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
-# Test pins against the core clock, with the shift budget.
+# Test pin delays, from the shift budget
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 11.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -min 2.0 [get_ports {test_mode scan_en}]

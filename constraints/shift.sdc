@@ -1,5 +1,6 @@
 # CLOCKS
-# The tester shifts every chain at 20 MHz on all three clock pads.
+# The tester shifts every chain at 20 MHz on all three clock pads, driven from one source, so the three clocks are
+# timed together in this mode and no crossing bound applies.
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name link_clk -period 50.0 [get_ports link_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
@@ -16,10 +17,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
-# Test pins against the core clock, with the shift budget.
+# Test pin delays, from the shift budget
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 11.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside -min 2.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -max 11.0 [get_ports {test_mode scan_en rst_n}]
+set_input_delay {*}$core_outside -min 2.0 [get_ports {test_mode scan_en rst_n}]
 
 # LINK AND LOCAL PINS
 # Scan-in and scan-out ride on link pins with the link board timing.

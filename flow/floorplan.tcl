@@ -19,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 set pad_depth 180.0
 set pad_offset 140.0
 set die_size 2520.0
-set core_size 1730.0
+set core_size 1758.0
 set core_low [expr {($die_size - $core_size) / 2}]
 set core_high [expr {$core_low + $core_size}]
 initialize_floorplan -site CoreSite \
@@ -38,6 +38,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+# TopMetal1 and TopMetal2 carry supply only.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # PAD RING
 proc pads_of {ports} {
@@ -97,9 +99,11 @@ remove_io_rows
 
 # SRAM BLOCK
 # Slot s strip: key SRAM beside route SRAM. Pair p holds slots 2p (below, flipped) and 2p+1 (above), pins facing a 100 um channel.
+# The SRAMs block Metal1 to Metal4, so nothing crosses the block upright but through the corridor between the key and
+# route SRAMs: the buses between the three channels and between the north and south port logic.
 set sram_height 118.78
 set key_width 784.48
-set strip_gap 10.0
+set strip_gap 100.0
 set channel 100.0
 set pair_gap 20.0
 set site_width 0.48
@@ -144,6 +148,14 @@ foreach pair {0 1} {
   odb::dbBlockage_create $block [expr {round($block_x * $dbu)}] [expr {round($gap_y * $dbu)}] \
     [expr {round(($block_x + $block_width) * $dbu)}] [expr {round(($gap_y + $pair_gap) * $dbu)}]
 }
+# The corridor beside each SRAM row takes no cells, so its Metal2 and Metal4 tracks are all for routing.
+foreach slot {0 1 2 3 4 5} {
+  set pair [expr {$slot / 2}]
+  set corridor_y [expr {$block_y + $pair * ($pair_height + $pair_gap) + ($slot % 2) * ($sram_height + $channel)}]
+  set corridor_x [expr {$block_x + $key_width}]
+  odb::dbBlockage_create $block [expr {round($corridor_x * $dbu)}] [expr {round($corridor_y * $dbu)}] \
+    [expr {round(($corridor_x + $strip_gap) * $dbu)}] [expr {round(($corridor_y + $sram_height) * $dbu)}]
+}
 cut_rows -halo_width_x 6.0 -halo_width_y 2.0
 
 # SCAN FLOPS
@@ -175,14 +187,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped swapped"
 
-# Gates that synthesis added come with the test enable tied off: give them scan_en.
+# Gates that synthesis added come with the test enable tied low: give them scan_en.
+set joined 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set test_enable [$inst findITerm SCE]
-  if {[$test_enable getNet] eq $scan_enable} continue
+  set net [$test_enable getNet]
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} continue
+  }
   $test_enable disconnect
   $test_enable connect $scan_enable
+  incr joined
 }
+puts "clock gates: $joined joined to scan_en"
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

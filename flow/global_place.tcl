@@ -1,7 +1,7 @@
 source flow/setup.tcl
 load_stage 3_pdn.odb
 
-# Logic fills about a third of the free rows, so a density of 0.6 keeps port logic near its pads and leaves the channels room to route.
+# Logic fills about 40% of the free rows; a target density of 0.60 keeps each unit together.
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 

@@ -3,9 +3,10 @@ import pya
 
 # UNIT COLOURS
 colours = {
-    "die": 0xc0c0c0, "pad": 0x707070, "sram": 0x3050a0, "port": 0xe07020, "walk": 0x20a040,
+    "die": 0xc0c0c0, "pad": 0x707070, "sram": 0x3050a0, "port0": 0xe07020, "port1": 0xf0a040,
+    "port2": 0x9a6324, "port3": 0xc8a060, "port4": 0xff5050, "port5": 0xb03030, "local": 0xe0e040, "walk": 0x20a040,
     "directory": 0xa040c0, "arbiter": 0xd0c020, "output": 0xe04060, "registers": 0x20b0c0,
-    "mbist": 0x806040, "other": 0xb0b0b0,
+    "mbist": 0x000000, "other": 0xb0b0b0,
 }
 
 layout = pya.Layout()

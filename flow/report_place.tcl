@@ -61,12 +61,10 @@ puts $summary [format "scan_flops        %d" $flops]
 puts $summary [format "cell_area_um2     %.0f" $cell_area]
 puts $summary [format "macro_area_um2    %.0f" $macro_area]
 puts $summary [format "utilization_pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-set wns 0.0
+set wns [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
 set tns 0.0
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-  set slack [get_property $path slack]
-  set wns [expr {min($wns, $slack)}]
-  set tns [expr {$tns + $slack}]
+  set tns [expr {$tns + [get_property $path slack]}]
 }
 puts $summary [format "setup_wns_ns      %.3f" $wns]
 puts $summary [format "setup_tns_ns      %.3f" $tns]
@@ -76,7 +74,8 @@ puts [exec cat $reports/place_summary.txt]
 # PICTURE DATA
 # One box a line with its unit, for flow/picture.py.
 set units {
-  {u_core.port\[*} port {u_core.u_walk*} walk {u_core.u_directory*} directory {u_core.u_arbiter*} arbiter
+  {u_core.port[[]0]*} port0 {u_core.port[[]1]*} port1 {u_core.port[[]2]*} port2 {u_core.port[[]3]*} port3
+  {u_core.port[[]4]*} port4 {u_core.port[[]5]*} port5 {u_core.port[[]6]*} local {u_core.u_walk*} walk {u_core.u_directory*} directory {u_core.u_arbiter*} arbiter
   {u_core.u_output*} output {u_core.u_registers*} registers {u_core.u_spi*} registers {u_core.u_mbist*} mbist
 }
 set boxes [open $reports/place_cells.csv w]
@@ -85,7 +84,7 @@ puts $boxes [format "%.3f,%.3f,%.3f,%.3f,die" 0 0 [expr {[$die xMax] / double($d
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
-  set name [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
   if {[$master isBlock]} {
     set unit sram
   } elseif {[$master isPad] || [string match sg13g2_IOPad* [$master getName]] || [string match bondpad* [$master getName]]} {

@@ -23,7 +23,12 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 # A constraint that matches nothing stops the flow.
 proc read_mode_sdc {mode} {
   utl::teeStringBegin
-  foreach file [list board $mode crossings] {
+  # In shift the tester drives all three clock pads from one source, so the clocks are timed together there.
+  set files [list board $mode crossings]
+  if {$mode eq "shift"} {
+    set files [list board $mode]
+  }
+  foreach file $files {
     read_sdc constraints/$file.sdc
   }
   set messages [utl::teeStringEnd]
@@ -39,6 +44,13 @@ proc read_flow_sdc {} {
   # start 2 ns after the core edge, a value the functional period can meet.
   unset_case_analysis [get_ports {test_mode scan_en}]
   set_input_delay 2.0 -clock core_clk [get_ports {test_mode scan_en}]
+  # Once the chains are stitched, a link receive pin also feeds a chain head and a transmit pin also takes a chain
+  # tail. Those are shift paths, timed in mode shift at 50 ns, not against the functional link budget.
+  if {[llength [get_cells -quiet scan_out_mux_*]]} {
+    set_false_path -from [get_ports {link*_rx_data*}] -to [get_pins */SCD]
+    # As above: the test input and select of the scan-out muxes carry shift paths only.
+    set_false_path -through [get_pins {scan_out_mux_*/A1 scan_out_mux_*/S}]
+  }
 }
 
 proc load_stage {odb} {

@@ -20,21 +20,17 @@ hierarchy -check -top fowey
 # Supply pads drive nothing, so they are kept by name.
 setattr -set keep 1 t:sg13g2_IOPad*
 
-synth -top fowey -flatten -run :fine
+# Hierarchy is kept through mapping and flattened at the end, so every cell keeps its module path in its name.
+synth -top fowey -run :fine
 # Carry chains map to a Kogge-Stone look-ahead, which keeps wide counters and compares short.
 synth -top fowey -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 renames -wire
 
 # CLOCK GATING
-# Registers with an enable get a gate of their own. clockgate works on whole modules only, so a register that has an
-# enable behind an instantiated gate would be gated twice: stop instead. The new gates' test enable is joined to
-# scan_en with the scan flops.
-select -set gated_clocks t:sg13g2_slgcp_1 {%x:+[GCLK]} w:* %i
-select -set enabled {t:$_DFFE_*} {t:$_SDFFE_*} {t:$_SDFFCE_*} {t:$_DFFSRE_*} {t:$_ALDFFE_*} %u
-select -assert-none @gated_clocks {%x:+[C]} @enabled %i
+# Registers with an enable get a gate of their own; registers behind an instantiated gate are written without one.
+# The new gates' test enable is tied off here and joined to scan_en with the scan flops.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
-select -clear
 
 # MAPPING
 set dont_use {-dont_use sg13g2_IOPad* -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2}
@@ -48,6 +44,16 @@ close $constraints
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use \
   -constr $out_dir/abc.constr -D $period_ps
 setundef -zero
+
+# Gates get public names inside their module before the module paths are joined.
+autoname
+yosys rename -enumerate -pattern _%_ t:*
+flatten
+opt_clean -purge
+# A gate clocked by another gate would gate its registers twice.
+select -set gated_clocks t:sg13g2_slgcp_1 {%x:+[GCLK]} w:* %i
+select -assert-none @gated_clocks {%x:+[CLK]} t:sg13g2_slgcp_1 %i
+select -clear
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

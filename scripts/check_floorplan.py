@@ -14,7 +14,7 @@ CHAINS = os.environ.get("CHAINS", "1") != "0"
 # (density 0.60) leaves the channels no room for repair and routing.
 UTILIZATION = (45.0, 60.0)
 CHANNEL = (90.0, 110.0)
-STRIP_GAP = (0.0, 20.0)
+STRIP_GAP = (95.0, 105.0)
 CHAIN_COUNT = 12
 SIGNAL_LAYERS = ("Metal1", "Metal5")
 SUPPLY_TOP = "TopMetal2"

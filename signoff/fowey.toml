@@ -34,7 +34,7 @@ sdc = ["constraints/board.sdc", "constraints/func.sdc", "constraints/crossings.s
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/board.sdc", "constraints/shift.sdc", "constraints/crossings.sdc"]
+sdc = ["constraints/board.sdc", "constraints/shift.sdc"]
 
 [[mode]]
 name = "mbist"
@@ -46,6 +46,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after placement: each link receive data pad feeds a chain head, and a mux in front of each link transmit data pad passes the chain tail while test_mode is high"
 
 # BOARD LOAD ON OUTPUT PADS
 [[timing.macro_pin]]

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup in mode ``func`` at the slow corner with 5% derates and ideal clocks until the tree is built. Area is cells and SRAMs over the core. The records hold the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - place 1
+     - global placement
+     - -3.949
+     - -404.8
+     - not run
+     - not run
+     - not run
+     - not measured
+     - First placements of the full RTL
+   * - place 2
+     - detailed placement
+     - -2.160
+     - -50.1
+     - not run
+     - not run
+     - not run
+     - 56.2%
+     - First placements of the full RTL
+   * - place 3
+     - detailed placement
+     - -0.781
+     - -2.843
+     - not run
+     - not run
+     - not run
+     - 56.8%
+     - First placements of the full RTL
+   * - place 4
+     - detailed placement
+     - -0.044
+     - -0.540
+     - not run
+     - not run
+     - not run
+     - 56.7%
+     - First placements of the full RTL
+   * - place 5
+     - detailed placement
+     - -0.554
+     - -32.5
+     - not run
+     - not run
+     - not run
+     - 55.0%
+     - First placements of the full RTL
+   * - place 6
+     - detailed placement
+     - +0.015
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 55.5%
+     - First placements of the full RTL
+   * - place 7
+     - detailed placement
+     - +0.026
+     - 0.000
+     - +0.390 (fast, ideal clocks)
+     - 13.6% of tiles (placer estimate)
+     - not run
+     - 55.5%
+     - First placements of the full RTL

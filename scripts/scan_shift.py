@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "scripts" / "scan_shift_tb.sv"
+CHAIN_COUNT = 12
+MARGIN = 48
+
+
+def fail(message):
+    print(f"scan-shift FAIL: {message}")
+    sys.exit(1)
+
+
+def kit_path(*parts):
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        fail("PDK_ROOT is not set")
+    path = Path(pdk, "ihp-sg13g2", "libs.ref", *parts)
+    if not path.exists():
+        fail(f"missing kit file {path}")
+    return path
+
+
+# LIBERTY
+TOKEN = re.compile(r'/\*.*?\*/'
+                   r'|(?P<group>[A-Za-z_]\w*)\s*\((?P<args>[^)]*)\)\s*\{'
+                   r'|(?P<close>\})'
+                   r'|(?P<name>[A-Za-z_]\w*)\s*:\s*(?P<value>"(?:[^"\\]|\\.)*"|[^;]*?)\s*;'
+                   r'|[A-Za-z_]\w*\s*\([^)]*\)\s*;', re.S)
+
+
+def read_liberty(path):
+    """Cells as dictionaries: pins, ff, latch and the clock gate type, from the cell's own groups."""
+    cells = {}
+    stack = []
+    for match in TOKEN.finditer(path.read_text()):
+        if match.group("group"):
+            group = {"kind": match.group("group"), "args": match.group("args").strip().strip('"'),
+                     "attributes": {}, "children": []}
+            if stack:
+                stack[-1]["children"].append(group)
+            stack.append(group)
+            if group["kind"] == "cell" and len(stack) == 2:
+                cells[group["args"]] = group
+        elif match.group("close"):
+            stack.pop()
+        elif match.group("name") and stack:
+            stack[-1]["attributes"][match.group("name")] = match.group("value").strip('"')
+    return cells
+
+
+def expression(text):
+    if not re.fullmatch(r"[\w\s!*+^()]*", text):
+        raise ValueError(f"unsupported Liberty expression {text!r}")
+    return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def cell_model(name, cell):
+    pins = [child for child in cell["children"] if child["kind"] == "pin"]
+    ports = [pin for pin in pins if pin["attributes"].get("direction") in ("input", "output", "inout")]
+    lines = [f"module {name} ({', '.join(pin['args'] for pin in ports)});"]
+    for pin in ports:
+        lines.append(f"  {pin['attributes']['direction']} {pin['args']};")
+    gate_type = cell["attributes"].get("clock_gating_integrated_cell", "")
+    for child in cell["children"]:
+        if child["kind"] not in ("ff", "latch"):
+            continue
+        state, inverse = [part.strip() for part in child["args"].split(",")]
+        attributes = child["attributes"]
+        clear = expression(attributes.get("clear", "0"))
+        preset = expression(attributes.get("preset", "0"))
+        lines += [f"  reg {state};", f"  wire {inverse} = ~{state};",
+                  f"  wire clear_ = {clear};", f"  wire preset_ = {preset};"]
+        if child["kind"] == "ff":
+            # Q moves 0.1 ns after the edge, so flops behind a deeper clock tree still take the old value.
+            lines += [f"  wire clock_ = {expression(attributes['clocked_on'])};",
+                      f"  always @(posedge clock_ or posedge clear_ or posedge preset_)",
+                      f"    if (clear_) {state} <= #0.1 1'b0;",
+                      f"    else if (preset_) {state} <= #0.1 1'b1;",
+                      f"    else {state} <= #0.1 {expression(attributes['next_state'])};"]
+        else:
+            lines += [f"  always @*",
+                      f"    if (clear_) {state} = 1'b0;",
+                      f"    else if (preset_) {state} = 1'b1;",
+                      f"    else if ({expression(attributes['enable'])}) {state} = {expression(attributes['data_in'])};"]
+    if gate_type.startswith("latch_posedge"):
+        clock = [pin["args"] for pin in pins if pin["attributes"].get("clock_gate_clock_pin") == "true"]
+        enables = [pin["args"] for pin in pins if pin["attributes"].get("clock_gate_enable_pin") == "true"
+                   or pin["attributes"].get("clock_gate_test_pin") == "true"]
+        output = [pin["args"] for pin in pins if pin["attributes"].get("clock_gate_out_pin") == "true"]
+        lines += ["  reg enable_;",
+                  f"  always @* if (!{clock[0]}) enable_ = {' | '.join(enables)};",
+                  f"  assign {output[0]} = {clock[0]} & enable_;"]
+    elif gate_type:
+        raise ValueError(f"{name}: clock gate type {gate_type} has no model")
+    for pin in ports:
+        function = pin["attributes"].get("function")
+        if pin["attributes"]["direction"] == "output" and function is not None:
+            lines.append(f"  assign {pin['args']} = {expression(function)};")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def write_cell_models(path):
+    cells = read_liberty(kit_path("sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"))
+    if len(cells) < 50:
+        fail(f"read only {len(cells)} cells from the standard cell Liberty")
+    text = ["// Generated by scripts/scan_shift.py from the sg13g2 standard cell Liberty.", "`timescale 1ns/1ps"]
+    text += [cell_model(name, cell) for name, cell in sorted(cells.items())]
+    # bond pads come from LEF alone
+    text.append("module bondpad_70x70 (pad);\n  inout pad;\nendmodule")
+    path.write_text("\n\n".join(text) + "\n")
+    return len(cells)
+
+
+# CHAINS
+def read_chains(path):
+    if not path.exists():
+        fail(f"missing chain list {path}")
+    chains = []
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("chain"):
+            continue
+        number, domain, head, tail, length, falling, flops = line.split("\t")
+        match = re.fullmatch(r"link(\d)_rx_data\[(\d)\]", head)
+        if not match or tail != head.replace("_rx_", "_tx_"):
+            fail(f"chain {number} runs from {head} to {tail}, not between one link's data pins")
+        chains.append({"number": int(number), "domain": domain, "head": head, "tail": tail,
+                       "bit": 2 * int(match.group(1)) + int(match.group(2)), "length": int(length),
+                       "falling": int(falling), "flops": flops.split()})
+        if len(chains[-1]["flops"]) != chains[-1]["length"]:
+            fail(f"chain {number} lists {len(chains[-1]['flops'])} flops and a length of {length}")
+    if sorted(chain["bit"] for chain in chains) != list(range(CHAIN_COUNT)):
+        fail(f"chain list holds {len(chains)} chains, expected one on each of the {CHAIN_COUNT} link data pins")
+    return chains
+
+
+def scan_sequence(number, length):
+    """A marker that 0011 never contains, 0011 repeated, and the marker again."""
+    marker = "0111" + format(number, "08b") + "1110"
+    body = ("0011" * length)[:max(length - 2 * len(marker), 8)]
+    return [int(bit) for bit in marker + body + marker]
+
+
+# NETLIST
+def write_netlist(odb, path, log):
+    if not odb.exists():
+        fail(f"missing database {odb}")
+    path.unlink(missing_ok=True)
+    script = path.with_suffix(".tcl")
+    script.write_text(f"read_db {odb}\nwrite_verilog {path}\n")
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", str(script)],
+                            stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode or not path.exists():
+        fail(f"openroad could not write the netlist of {odb}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan shift simulation through every chain")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb", type=Path, help="database to write the netlist from")
+    source.add_argument("--netlist", type=Path, help="netlist to simulate")
+    parser.add_argument("--chains", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for compile and simulation")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    log = open(args.out / "scan_shift.log", "w")
+    start = time.time()
+
+    chains = read_chains(args.chains)
+    netlist = args.netlist
+    if args.odb:
+        netlist = args.out / "netlist.v"
+        write_netlist(args.odb, netlist, log)
+    if not netlist.exists():
+        fail(f"missing netlist {netlist}")
+    models = args.out / "cells.v"
+    count = write_cell_models(models)
+    print(f"cell models: {count} from Liberty")
+
+    # STIMULUS
+    latency = {chain["bit"]: chain["length"] - chain["falling"] for chain in chains}
+    span = max(latency.values()) + MARGIN
+    sequence = {chain["bit"]: scan_sequence(chain["number"], span) for chain in chains}
+    cycles = span + max(latency.values()) + 4
+    with open(args.out / "scan_in.txt", "w") as stimulus:
+        for cycle in range(cycles):
+            word = 0
+            for bit, bits in sequence.items():
+                if cycle < len(bits):
+                    word |= bits[cycle] << bit
+            stimulus.write(format(word, "012b") + "\n")
+
+    # SIMULATION
+    sram = kit_path("sg13g2_sram", "verilog")
+    sources = [BENCH, netlist, models, kit_path("sg13g2_io", "verilog", "sg13g2_io.v"),
+               sram / "RM_IHPSG13_1P_256x64_c2_bm_bist.v", sram / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+               sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    binary = args.out / "scan_shift.vvp"
+    output = args.out / "scan_out.txt"
+    output.unlink(missing_ok=True)
+    commands = [["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(binary)] + [str(s) for s in sources],
+                ["vvp", "-n", str(binary), f"+cycles={cycles}", f"+in={args.out / 'scan_in.txt'}", f"+out={output}"]]
+    for command in commands:
+        remaining = args.timeout - (time.time() - start)
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=max(remaining, 1))
+        except subprocess.TimeoutExpired:
+            fail(f"{command[0]} ran past the time-out of {args.timeout} s")
+        if result.returncode:
+            fail(f"{command[0]} stopped with code {result.returncode}, see {args.out / 'scan_shift.log'}")
+    if not output.exists():
+        fail("the simulation wrote no scan output")
+    words = output.read_text().split()
+    if len(words) != cycles:
+        fail(f"the simulation wrote {len(words)} of {cycles} cycles")
+
+    # CHECK
+    failures = 0
+    print(f"{'chain':>5} {'domain':<9} {'scan in':<17} {'scan out':<17} {'length':>6} {'cycles':>6}  result")
+    for chain in sorted(chains, key=lambda chain: chain["number"]):
+        bit = chain["bit"]
+        seen = [word[11 - bit] for word in words]
+        expected = [str(value) for value in sequence[bit]]
+        delay = latency[bit]
+        window = seen[delay:delay + len(expected)]
+        toggles = sum(1 for before, after in zip(window, window[1:]) if before != after and "x" not in before + after)
+        errors = sum(1 for got, want in zip(window, expected) if got != want)
+        if window == expected and toggles:
+            result = "PASS"
+        else:
+            failures += 1
+            found = [shift for shift in range(cycles - len(expected) + 1)
+                     if seen[shift:shift + len(expected)] == expected]
+            if not toggles:
+                result = f"FAIL: output never toggles ({window[0] if window else 'nothing'})"
+            elif found:
+                result = f"FAIL: pattern comes out after {found[0]} cycles, expected {delay}"
+            else:
+                result = f"FAIL: {errors} of {len(expected)} bits wrong"
+        print(f"{chain['number']:>5} {chain['domain']:<9} {chain['head']:<17} {chain['tail']:<17} "
+              f"{chain['length']:>6} {delay:>6}  {result}")
+    print(f"{cycles} shift cycles, {time.time() - start:.0f} s")
+    if failures:
+        fail(f"{failures} of {len(chains)} chains do not shift")
+    print("scan-shift PASS")
+
+
+if __name__ == "__main__":
+    main()
