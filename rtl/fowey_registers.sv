@@ -341,6 +341,37 @@ module fowey_registers (
     logic [31:0] walk_last;
     logic [31:0] walk_count;
 
+    // EVENT REGISTERS
+    // Events reach the counters one cycle late, so each 32-bit add gets a
+    // whole cycle. Nothing reads a counter within a cycle of its event.
+    logic       header_event;
+    logic [2:0] header_event_reason;
+    logic       output_event;
+    logic [2:0] output_event_reason;
+    logic [2:0] output_event_copies;
+    logic       accepted_event;
+    logic [2:0] diverted_event;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            header_event <= 1'b0;
+            header_event_reason <= 3'd0;
+            output_event <= 1'b0;
+            output_event_reason <= 3'd0;
+            output_event_copies <= 3'd0;
+            accepted_event <= 1'b0;
+            diverted_event <= 3'd0;
+        end else begin
+            header_event <= header_drop;
+            header_event_reason <= header_drop_reason;
+            output_event <= output_drop;
+            output_event_reason <= output_drop_reason;
+            output_event_copies <= output_drop_copies;
+            accepted_event <= packet_accepted;
+            diverted_event <= diverted_copies;
+        end
+    end
+
     // Reasons 0 to 3 come from the header check, 4 to 7 from output control.
     for (genvar reason = 0; reason < 8; reason++) begin : g_drop_count
         logic [2:0]  amount;
@@ -348,9 +379,9 @@ module fowey_registers (
         logic [31:0] count;
 
         if (reason < 4) begin : g_header
-            assign amount = {2'b00, header_drop & (header_drop_reason == reason)};
+            assign amount = {2'b00, header_event & (header_event_reason == reason)};
         end else begin : g_output
-            assign amount = output_drop_copies & {3{output_drop & (output_drop_reason == reason)}};
+            assign amount = output_event_copies & {3{output_event & (output_event_reason == reason)}};
         end
 
         fowey_clock_gate u_count_gate (
@@ -379,14 +410,14 @@ module fowey_registers (
 
     fowey_clock_gate u_packet_count_gate (
         .clk       (core_clk),
-        .enable    (count_clear | packet_accepted),
+        .enable    (count_clear | accepted_event),
         .scan_en   (scan_en),
         .gated_clk (packet_count_clk)
     );
 
     fowey_clock_gate u_divert_count_gate (
         .clk       (core_clk),
-        .enable    (count_clear | (|diverted_copies)),
+        .enable    (count_clear | (|diverted_event)),
         .scan_en   (scan_en),
         .gated_clk (divert_count_clk)
     );
@@ -417,7 +448,7 @@ module fowey_registers (
         if (!core_rst_n) begin
             divert_count <= '0;
         end else begin
-            divert_count <= saturating_add(divert_count, diverted_copies) & {32{~count_clear}};
+            divert_count <= saturating_add(divert_count, diverted_event) & {32{~count_clear}};
         end
     end
 
