@@ -38,3 +38,11 @@ $(CHECKS_SIGNOFF_BENCH)/build.log.cmd: design.json $(shell python3 -c 'import js
 mbist-fault: $(CHECKS_SIGNOFF_BENCH)/build.log.cmd
 	python3 scripts/mbist_fault.py --bench $(CHECKS_SIGNOFF_BENCH) --model tests/cases/sram_route_stuck_bit.v \
 	  --fail-bit 11 --out $(CHECKS_BUILD)/mbist_fault
+
+# STATIC IR DROP
+# Worst drop and a map for VDD and VSS at 1.25 times the workload's power, from the sign-off run's ir folder.
+IR_FOLDER ?= build/signoff/fowey/ir
+
+.PHONY: ir-report
+ir-report:
+	python3 scripts/ir_report.py --ir $(IR_FOLDER) --out $(CHECKS_BUILD)/ir
