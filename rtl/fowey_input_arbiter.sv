@@ -35,6 +35,8 @@ module fowey_input_arbiter (
     logic [6:0]  candidates;
     logic [6:0]  grant;
     logic [6:0]  grant_below;
+    logic        decide;
+    logic [6:0]  granted;                     // grant of the cycle before, pops the FIFO
     logic        read;
     logic [74:0] read_word;
     logic [31:0] read_key;
@@ -64,16 +66,32 @@ module fowey_input_arbiter (
         end
     end
 
-    // A new head is read only into an empty header stage.
-    assign read = enable && !occupied && !router_reset && (in_valid != 7'd0);
-    assign in_read = grant & {7{read}};
+    // The grant is registered and pops its FIFO in the next cycle, so no
+    // path runs from one port's FIFO through the priority to another's. A
+    // new grant waits until that read has reached the header stage.
+    assign decide = enable && !occupied && (granted == 7'd0) && !router_reset && (in_valid != 7'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            granted <= 7'd0;
+        end else if (router_reset || !decide) begin
+            granted <= 7'd0;
+        end else begin
+            granted <= grant;
+        end
+    end
+
+    // A FIFO that went down since the grant shows no head: the port ignores
+    // the read and the header stage stays empty.
+    assign in_read = granted;
+    assign read = ((granted & in_valid) != 7'd0) && !router_reset;
 
     always_comb begin
         read_word = 75'd0;
         read_port = 3'd0;
         for (int p = 0; p < 7; p++) begin
-            read_word = read_word | ({75{grant[p]}} & in_word[p]);
-            read_port = read_port | ({3{grant[p]}} & 3'(p));
+            read_word = read_word | ({75{granted[p]}} & in_word[p]);
+            read_port = read_port | ({3{granted[p]}} & 3'(p));
         end
     end
 
@@ -91,7 +109,7 @@ module fowey_input_arbiter (
             priority_mask <= 7'd0;
         end else if (router_reset) begin
             priority_mask <= 7'd0;
-        end else if (read) begin
+        end else if (decide) begin
             priority_mask <= grant_below;
         end
     end

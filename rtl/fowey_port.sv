@@ -79,7 +79,7 @@ module fowey_port #(
         .read_clk      (core_clk),
         .read_rst_n    (core_rst_n),
         .read_reset    (core_soft_reset),
-        .read          (in_read),
+        .read          (in_read && in_valid),
         .read_running  (in_read_running),
         .read_valid    (in_valid),
         .read_data     (in_word),
