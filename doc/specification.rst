@@ -73,7 +73,7 @@ Pipeline
      - output FIFO writes
      - ``fowey_output_control``
 
-A first-row hit takes 8 cycles from the grant to the FIFO write, within the limit of 9, plus one per extra row, and the walk releases a packet at its first hit. The plan had 7 cycles. Placed timing added the registered grant, because the path from one port's FIFO through the priority to another port's read ran twice across the die, and the counters' events were registered for the same reason. The SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner, so nothing but a register follows it in cycle 4. The row loop is one cycle: the next row address comes from registered state only (row counter and bucket end). Rows are read back to back to the end of the bucket, and the next packet's first row follows the last row with no bubble. A four-row bucket therefore costs four cycles, and the walk sustains 140 / 4 = 35 M packets/s against the 21 M/s of 40-bit packets that all seven ports can deliver (six links at 50 M / 21 beats plus the local port at 50 M / 6 beats).
+A first-row hit takes 8 cycles from the grant to the FIFO write, within the limit of 9, plus one per extra row, and the walk releases a packet at its first hit. The plan had 7 cycles. Timing after global routing added the registered grant, because the path from one port's FIFO through the priority to another port's read ran twice across the die. The SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner, so nothing but a register follows it in cycle 5. The row loop is one cycle: the next row address comes from registered state only (row counter and bucket end). Rows are read back to back to the end of the bucket, and the next packet's first row follows the last row with no bubble. A four-row bucket therefore costs four cycles, and the walk sustains 140 / 4 = 35 M packets/s against the 21 M/s of 40-bit packets that all seven ports can deliver (six links at 50 M / 21 beats plus the local port at 50 M / 6 beats).
 
 Lookup table
 ~~~~~~~~~~~~
