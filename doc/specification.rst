@@ -199,7 +199,7 @@ SRAM block
 
 The SRAMs stand in the middle of the core as three face-to-face pairs of strips. A strip is ``u_key`` beside ``u_route`` of one slot, 784 + 417 = 1,201 um plus a 100 um routing corridor between them. The lower strip of each pair is flipped so that both pin edges face a 100 um logic channel, which holds the DOUT registers, compares and address drivers of those two slots. Pairs stand back to back with a 20 um gap, so the block is 1,301 by 3 x (2 x 118.8 + 100) + 2 x 20 = 1,053 um.
 
-The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a strip, so nothing crosses the block from north to south except through gaps. The plan's 10 um gap between the key and route SRAMs left the buses between the three channels and between the north and south port logic to go round the block ends, and a global route of that floorplan overflowed in 46,570 gcells (runs/global_route.rst). The corridor takes no cells, so its Metal2 and Metal4 tracks serve those buses alone. The walk controller and the priority logic sit in the middle channel near the address pins. Port logic sits beside its pads: links 0 and 1 east of the block, 2 and 3 west, 4 and 5 south with SPI, MBIST and the reset logic, and the local port, arbiter and output control north.
+The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a strip, so nothing crosses the block from north to south except through gaps. With the plan's 10 um gap between the key and route SRAMs, the buses between the three channels and between the north and south port logic went round the block ends. A global route of that floorplan with no extra iterations left 46,570 gcells in overflow over the block, and a routed wire round it had a 3 ns slew. More router iterations with looser layer adjustments cleared that overflow too, so the corridor buys routing and timing margin rather than routability alone. The corridor takes no cells, so its Metal2 and Metal4 tracks serve those buses alone. The run records give both routes. The walk controller and the priority logic sit in the middle channel near the address pins. Port logic sits beside its pads: links 0 and 1 east of the block, 2 and 3 west, 4 and 5 south with SPI, MBIST and the reset logic, and the local port, arbiter and output control north.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,49 @@
+Routing corridor through the SRAM block
+=======================================
+
+The SRAMs close Metal1 to Metal3 and leave no upright Metal4 track across a strip. In the plan's floorplan the only north-south paths across the 1,053 um block were the 10 um gaps between each strip's key and route SRAMs, and the block ends. The first global route of the clock-tree database (record "Global routing round the SRAM block") showed the cost:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          315168         98719           31.32%             0 /  6 / 9173
+   Metal4          764162        116156           15.20%             0 /  7 / 36781
+   Total          2911728        433331           14.88%             5 / 15 / 46570
+
+That route used no extra iterations. The nets in overflow ran from the channels to the bands (``header_packet``, ``out_word``, ``route_word``, ``drop_packet``).
+
+Change
+------
+
+The key and route SRAMs of each strip now stand 100 um apart, with a placement blockage over the gap beside each SRAM row, so its Metal2 and Metal4 tracks carry only those buses (``flow/floorplan.tcl``). The block grows from 1,211 to 1,301 um wide in the same 1,758 um core, and the standard cells lose 71,000 um\ :sup:`2` of rows.
+
+Result
+------
+
+Global routing of the corridor floorplan, with the flow's layer adjustments (0.3, 0.25, 0.15, 0.1, 0.1 on Metal1 to Metal5) and up to 80 extra iterations, reached no overflow after 9 extra iterations:
+
+.. code-block:: text
+
+   Metal2          692419        155928           22.52%             0 /  0 /  0
+   Metal4          823524         68659            8.34%             0 /  0 /  0
+   Total          3940778        523272           13.28%             0 /  0 /  0
+
+The same settings also cleared the 10 um floorplan after 10 iterations, so this record does not show that the corridor was needed for routability. It shortens the buses that crossed the block. Setup on global-route parasitics after repair was -1.644 ns (TNS -23.6 ns, 71 endpoints), and the worst path was not a corridor net: it ran from one input FIFO's valid flag through the arbiter's priority to another port's read pointer, which the RTL then registered ("Register the arbiter's grant").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow, no extra iterations
+     - Overflow, flow settings
+     - Setup WNS after global route (ns)
+   * - 10 um gap (plan)
+     - 46,570
+     - 0 after 10 iterations
+     - -0.985
+   * - 100 um corridor
+     - not run
+     - 0 after 9 iterations
+     - -1.644 (other RTL and clock tree)
+
+The two setup figures come from different RTL and clock trees and are not a comparison of the floorplans.
