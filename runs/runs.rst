@@ -78,3 +78,12 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - 55.5%
      - First placements of the full RTL
+   * - place 8
+     - detailed placement
+     - +0.019
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 55.6%
+     - Routing corridor through the SRAM block

@@ -47,3 +47,5 @@ The same settings also cleared the 10 um floorplan after 10 iterations, so this 
      - -1.644 (other RTL and clock tree)
 
 The two setup figures come from different RTL and clock trees and are not a comparison of the floorplans.
+
+Placement of the corridor floorplan, with the counters' events and the arbiter's grant registered, gives setup WNS +0.019 ns and TNS 0 in ``func`` at the slow corner with ideal clocks, 45,034 cells and 55.6% utilization (``make place-report``). The worst path is now a drop counter's saturating add behind its registered event, 32 stages.
