@@ -28,6 +28,7 @@ model-test:
 # FLOW
 include flow/flow.mk
 include flow/scan.mk
+include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
 
@@ -35,6 +36,22 @@ include scripts/scan.mk
 # Constraints, exceptions and taps in every mode and corner on the globally placed database.
 early: build/fowey/4_gpl.odb
 	$(SIGNOFF) --early build/fowey/4_gpl.odb --out build/signoff/early
+
+# SIGN-OFF
+# Everything from the committed files to GDS, then the whole sign-off and the project's own checks. A check that
+# fails stops nothing after it, and the target fails at the end if any did.
+signoff: gds
+	@failed=0; \
+	$(SIGNOFF) --out build/signoff/fowey || failed=1; \
+	$(MAKE) clock-report CLOCK_DB=build/fowey/final.odb || failed=1; \
+	$(MAKE) scan-shift SCAN_ODB=build/fowey/final.odb || failed=1; \
+	$(MAKE) xcheck || failed=1; \
+	$(MAKE) xcheck-netlist CHECKS_NETLIST=build/fowey/final.v || failed=1; \
+	$(MAKE) check-floorplan CHECKS_ODB=build/fowey/final.odb || failed=1; \
+	$(MAKE) mbist-fault || failed=1; \
+	$(MAKE) ir-report || failed=1; \
+	$(MAKE) utilization CHECKS_ODB=build/fowey/final.odb || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*

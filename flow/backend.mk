@@ -1,0 +1,72 @@
+# BACK END
+# Clock tree, routing, final views and GDS, chained from the placed database, or the scan-stitched one where the
+# flow has scan stitching. Stages rerun when the content of their inputs changes, by the hash stamps of flow/flow.mk.
+
+FOWEY_PLACED := $(if $(wildcard flow/scan.tcl),$(FOWEY_BUILD)/5s_scan.odb,$(FOWEY_BUILD)/5_place.odb)
+FOWEY_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+FOWEY_BACKEND_TCL := flow/setup.tcl flow/stage.tcl
+
+.PHONY: cts route final gds clock-report
+
+# CLOCK TREE
+$(FOWEY_BUILD)/hash/cts.sha: $(FOWEY_PLACED) $(FOWEY_BACKEND_TCL) flow/clock.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/6_cts.odb: $(FOWEY_BUILD)/hash/cts.sha
+	@mkdir -p $(FOWEY_BUILD)/reports
+	$(FOWEY_ENV) STAGE_INPUT=$(notdir $(FOWEY_PLACED)) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/6_cts.log flow/clock.tcl
+
+cts: $(FOWEY_BUILD)/6_cts.odb
+
+# GLOBAL ROUTE
+# Stops on any overflow, after the database is written.
+$(FOWEY_BUILD)/hash/grt.sha: $(FOWEY_BUILD)/6_cts.odb $(FOWEY_BACKEND_TCL) flow/route.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/7_grt.odb: $(FOWEY_BUILD)/hash/grt.sha
+	$(FOWEY_ENV) STAGE_INPUT=6_cts.odb ROUTE_STEP=global $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt.log flow/route.tcl
+
+# DETAILED ROUTE
+$(FOWEY_BUILD)/hash/route.sha: $(FOWEY_BUILD)/7_grt.odb $(FOWEY_BACKEND_TCL) flow/route.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/8_route.odb: $(FOWEY_BUILD)/hash/route.sha
+	$(FOWEY_ENV) STAGE_INPUT=7_grt.odb ROUTE_STEP=detailed $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/8_route.log flow/route.tcl
+
+route: $(FOWEY_BUILD)/8_route.odb
+
+# FINAL DATABASE, DEF AND NETLIST
+$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha
+	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/final.log flow/finish.tcl
+
+$(FOWEY_BUILD)/final.def $(FOWEY_BUILD)/final.v: $(FOWEY_BUILD)/final.odb
+
+final: $(FOWEY_BUILD)/final.odb
+
+# GDS
+# Cells, seal ring and Activ fill first, then the kit's metal fill, which fills only inside a seal ring.
+$(FOWEY_BUILD)/hash/gds.sha: $(FOWEY_BUILD)/final.def flow/gds.py FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/final.gds: $(FOWEY_BUILD)/hash/gds.sha
+	$(FOWEY_KLAYOUT) -r flow/gds.py -rd def_file=$(FOWEY_BUILD)/final.def -rd out_file=$(FOWEY_BUILD)/final_cells.gds \
+	  2>&1 | tee $(FOWEY_BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	$(FOWEY_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(abspath $@) $(FOWEY_BUILD)/final_cells.gds 2>&1 | tee -a $(FOWEY_BUILD)/gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+gds: $(FOWEY_BUILD)/final.gds
+
+# CLOCK REPORT
+# Insertion delay and skew of the latest database built, or of CLOCK_DB.
+CLOCK_DB ?= $(lastword $(wildcard $(addprefix $(FOWEY_BUILD)/,6_cts.odb 7_grt.odb 8_route.odb final.odb)))
+
+clock-report:
+	@test -n "$(CLOCK_DB)" || { echo "clock-report: no database after the clock tree in $(FOWEY_BUILD)"; exit 1; }
+	@mkdir -p $(FOWEY_BUILD)/reports
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(FOWEY_BUILD)/reports/clock.rpt $(FOWEY_OPENROAD) scripts/clock_report.tcl \
+	  2>&1 | grep -v "^\[WARNING STA" | tee $(FOWEY_BUILD)/reports/clock_report.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -qx "clock-report PASS" $(FOWEY_BUILD)/reports/clock_report.log

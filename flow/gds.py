@@ -1,0 +1,108 @@
+import os
+import re
+import sys
+
+import pya
+
+# PATHS
+# Run as: klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=... -rd out_file=...
+# with PDK=ihp-sg13g2 and KLAYOUT_PATH at the kit's klayout folder, which provides the seal ring cell.
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+srams = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+
+# LEF paths are given whole: a technology file counts them from the DEF's folder, and vias are then lost with a
+# warning only.
+lef_files = [os.path.join(platform, "lef", name) for name in
+             ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef"]]
+lef_files += [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in srams]
+gds_files = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+             os.path.join(kit, "sg13g2_io", "gds", "sg13g2_io.gds"),
+             os.path.join(platform, "gds", "bondpad_70x70.gds")]
+gds_files += [os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in srams]
+# The SRAM views hold a few empty placeholder cells.
+allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+
+errors = []
+
+# DEF AND CELL VIEWS
+technology = pya.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
+for path in lef_files + gds_files:
+    if not os.path.exists(path):
+        errors.append("missing " + path)
+
+merged = pya.Layout()
+merged.read(def_file, options)  # noqa: F821
+with open(def_file) as stream:  # noqa: F821
+    text = stream.read(200000)
+top_name = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M).group(1)
+dbu_per_micron = int(re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", text, re.M).group(1))
+die = [int(value) / dbu_per_micron for value in re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M).groups()]
+
+top_index = merged.cell(top_name).cell_index()
+for cell in merged.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds_files:
+    merged.read(path)
+
+layout = pya.Layout()
+layout.dbu = merged.dbu
+top = layout.create_cell(top_name)
+top.copy_tree(merged.cell(top_name))
+for cell in layout.each_cell():
+    if cell.is_empty() and not allowed_empty.match(cell.name):
+        errors.append("cell %s has no layout" % cell.name)
+print("cells: %d" % layout.cells())
+
+# SEAL RING
+# The kit's cell, as large as the die, in the design's top cell.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    errors.append("the kit's SG13_dev cell library is not loaded")
+else:
+    declaration = library.layout().pcell_declaration("sealring")
+    defaults = declaration.params_as_hash(declaration.get_parameters())
+    edge = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
+    width = die[2] - die[0] - 2 * edge
+    height = die[3] - die[1] - 2 * edge
+    seal = layout.add_pcell_variant(library, declaration.id(), {"w": "%gu" % width, "l": "%gu" % height})
+    top.insert(pya.CellInstArray(seal, pya.Trans(pya.Vector(int(die[0] / layout.dbu), int(die[1] / layout.dbu)))))
+    print("seal ring: %.1f x %.1f um inside a %.1f um edge" % (width, height, edge))
+
+# ACTIV AND GATPOLY FILL
+# Tiles of 5 x 7 um: an Activ square and a GatPoly bar 1.1 um above it, outside every cell outline and inside the
+# seal ring. The kit's metal fill follows as a second step.
+activ_fill = layout.layer(1, 22)
+gatpoly_fill = layout.layer(5, 22)
+tile = layout.create_cell("fowey_fill_activ_gatpoly")
+tile.shapes(activ_fill).insert(pya.DBox(0.8, 0.8, 4.2, 4.2))
+tile.shapes(gatpoly_fill).insert(pya.DBox(0.8, 5.3, 4.2, 6.7))
+seal_margin = 70.0
+inside = pya.Region(pya.DBox(die[0] + seal_margin, die[1] + seal_margin,
+                             die[2] - seal_margin, die[3] - seal_margin).to_itype(layout.dbu))
+outlines = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("VIA_") or instance.cell_index == tile.cell_index():
+        continue
+    if instance.cell.name.startswith("sealring") or instance.cell.is_proxy():
+        continue
+    outlines.insert(instance.bbox())
+outlines.merge()
+free = inside - outlines.sized(int(2.0 / layout.dbu))
+top.fill_region(free, tile.cell_index(), pya.DBox(0, 0, 5.0, 7.0).to_itype(layout.dbu), pya.Point(0, 0))
+print("fill tiles: %d" % sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index()))
+
+if errors:
+    for error in errors:
+        print("ERROR: " + error)
+    sys.exit(1)
+
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+layout.write(out_file, save)  # noqa: F821
+print("written " + out_file)  # noqa: F821
