@@ -87,3 +87,48 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - 55.6%
      - Routing corridor through the SRAM block
+   * - cts 1
+     - clock tree (10 um gap floorplan)
+     - -0.158
+     - -1.90
+     - +0.050 (fast)
+     - not run
+     - not run
+     - not measured
+     - Clock trunks, leaf trees and balancing
+   * - grt 1
+     - global route, repair by sizing
+     - -0.985
+     - -100.3
+     - -0.131 (fast)
+     - 0
+     - not run
+     - not measured
+     - Global routing round the SRAM block
+   * - grt 2
+     - global route, repair with buffering
+     - -0.765
+     - -68.2
+     - -0.492 (fast)
+     - 0
+     - not run
+     - not measured
+     - Global routing round the SRAM block
+   * - route A
+     - detailed route of grt 1, three antenna rounds
+     - -3.511 (extracted)
+     - -214.5
+     - -0.101 (fast)
+     - 0
+     - 0 router, 2 antenna nets
+     - not measured
+     - First detailed routes
+   * - grt 3
+     - global route, corridor floorplan
+     - -1.644
+     - -23.6
+     - -0.151 (fast)
+     - 0
+     - not run
+     - not measured
+     - Routing corridor through the SRAM block
