@@ -49,3 +49,12 @@ The same settings also cleared the 10 um floorplan after 10 iterations, so this 
 The two setup figures come from different RTL and clock trees and are not a comparison of the floorplans.
 
 Placement of the corridor floorplan, with the counters' events and the arbiter's grant registered, gives setup WNS +0.019 ns and TNS 0 in ``func`` at the slow corner with ideal clocks, 45,034 cells and 55.6% utilization (``make place-report``). The worst path is now a drop counter's saturating add behind its registered event, 32 stages.
+
+.. code-block:: text
+
+      slack  launch    capture   stages  start -> end
+      0.019  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[164]$_DFF_PN0_/D
+      0.019  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[165]$_DFF_PN0_/D
+      0.020  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[188]$_DFF_PN0_/D
+      0.022  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[163]$_DFF_PN0_/D
+      0.023  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[161]$_DFF_PN0_/D
