@@ -2,14 +2,15 @@ include = "signoff/fowey.limits.toml"
 design = "design.json"
 patience = 4
 
-# A stage other than the final one serves the logic checks while the back end is built.
+# Another build folder or a stage other than the final one serves trial runs while the back end is built.
 [vars]
+build = "fowey"
 stage = "final"
 
 [files]
-synth = "build/fowey/synth.v"
-odb = "build/fowey/$stage.odb"
-gds = "build/fowey/final.gds"
+synth = "build/$build/synth.v"
+odb = "build/$build/$stage.odb"
+gds = "build/$build/final.gds"
 
 # CORNERS
 [[corner]]
