@@ -127,7 +127,7 @@ set trunk_spacing 850.0
 
 proc add_buffer {name input_net x y} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
@@ -285,7 +285,7 @@ proc leaf_master {group} {
 proc add_leaf {master x y} {
   set name clock_leaf_[incr ::leaf_count]
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   $inst setLocation [expr {round(($x - [[$inst getMaster] getWidth] / 2.0 / $::dbu) * $::dbu)}] \
@@ -453,7 +453,7 @@ proc add_delay {inst master} {
   set parent [$input getNet]
   set name clock_delay_[incr ::delay_count]
   set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   $input disconnect
   [$cell findITerm A] connect $parent

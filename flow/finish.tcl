@@ -10,6 +10,18 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+# NET NAMES
+# A Verilog netlist cannot hold a wire and an instance of one name, so such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_out
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb
