@@ -132,3 +132,21 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - not measured
      - Routing corridor through the SRAM block
+   * - cts 2
+     - clock tree, corridor floorplan, registered grant
+     - +0.001
+     - 0.000
+     - +0.050 (fast)
+     - not run
+     - not run
+     - not measured
+     - Clock trunks, leaf trees and balancing
+   * - grt 4
+     - global route of cts 2
+     - -1.876
+     - -15.9
+     - -0.701 (fast)
+     - 0
+     - not run
+     - not measured
+     - Routing corridor through the SRAM block

@@ -58,3 +58,5 @@ Placement of the corridor floorplan, with the counters' events and the arbiter's
       0.020  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[188]$_DFF_PN0_/D
       0.022  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[163]$_DFF_PN0_/D
       0.023  core_clk  core_clk      32  u_core.u_registers.header_event_reason[0]$_DFF_PN0_/Q -> u_core.u_registers.drop_count[161]$_DFF_PN0_/D
+
+The clock tree of that placement (``make cts``) reaches setup WNS +0.001 ns and hold +0.050 ns at the fast corner on placement parasitics, with ``core_clk`` insertion 2.919 ns and skew 0.183 ns, and the ``link_clk`` port registers within 0.088 ns of their mean (``make clock-report`` on the global-routed database, placement estimate). A band of the core without ``core_clk`` registers, the west band here, gets no tap. After global routing, with no overflow, setup is -1.876 ns (TNS -15.9 ns, 155 endpoints) and hold -0.701 ns (TNS -11.5 ns) before detailed routing.
