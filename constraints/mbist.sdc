@@ -13,29 +13,25 @@ set_case_analysis 0 [get_ports test_mode]
 # MBIST runs at functional clocks: every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
-source /opt/signoff/sdc.tcl
-
 # Test pin delays, from the shift budget
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 11.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside -min 2.0 [get_ports {test_mode scan_en}]
+set_input_delay -clock core_clk -max 11.0 [get_ports {test_mode scan_en}]
+set_input_delay -clock core_clk -min 2.0 [get_ports {test_mode scan_en}]
 
 # LINKS
-set link_outside [at_mean_arrival link_clk]
-set_input_delay {*}$link_outside -max 11.0 [get_ports link*_rx_*]
-set_input_delay {*}$link_outside -min 2.0 [get_ports link*_rx_*]
-set_output_delay {*}$link_outside -max 11.0 [get_ports link*_tx_*]
-set_output_delay {*}$link_outside -min 0.0 [get_ports link*_tx_*]
+# Board budgets count from the clock edge at its pad.
+set_input_delay -clock link_clk -max 11.0 [get_ports link*_rx_*]
+set_input_delay -clock link_clk -min 2.0 [get_ports link*_rx_*]
+set_output_delay -clock link_clk -max 11.0 [get_ports link*_tx_*]
+set_output_delay -clock link_clk -min 0.0 [get_ports link*_tx_*]
 
 # LOCAL PORT
-set_input_delay {*}$link_outside -max 10.0 [get_ports local_rx_*]
-set_input_delay {*}$link_outside -min 0.0 [get_ports local_rx_*]
-set_output_delay {*}$link_outside -max 10.0 [get_ports local_tx_*]
-set_output_delay {*}$link_outside -min 0.0 [get_ports local_tx_*]
+set_input_delay -clock link_clk -max 10.0 [get_ports local_rx_*]
+set_input_delay -clock link_clk -min 0.0 [get_ports local_rx_*]
+set_output_delay -clock link_clk -max 10.0 [get_ports local_tx_*]
+set_output_delay -clock link_clk -min 0.0 [get_ports local_tx_*]
 
 # SPI
-set spi_outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_outside -max 40.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_outside -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 40.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
