@@ -52,7 +52,7 @@ def drops_mv(points, kind):
     return [(x, y, v * 1000.0) for x, y, v in points]
 
 
-def write_map(path, drops, limit_mv, size=256):
+def write_map(path, drops, scale_mv, size=256):
     xs = [p[0] for p in drops]
     ys = [p[1] for p in drops]
     x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
@@ -69,7 +69,7 @@ def write_map(path, drops, limit_mv, size=256):
             if drop is None:
                 raw += bytes((255, 255, 255))
                 continue
-            level = max(0.0, min(1.0, drop / limit_mv))
+            level = max(0.0, min(1.0, drop / scale_mv))
             raw += bytes((int(255 * level), int(255 * (1 - abs(2 * level - 1))), int(255 * (1 - level))))
     chunks = [(b"IHDR", struct.pack(">IIBBBBB", size, size, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(bytes(raw))),
               (b"IEND", b"")]
@@ -94,7 +94,8 @@ def main():
         scaled = [(x, y, d * SCALE) for x, y, d in drops]
         x, y, drop = max(scaled, key=lambda p: p[2])
         worst[net] = drop
-        write_map(out / f"{net}_map.png", scaled, LIMIT_MV)
+        # Blue is no drop and red the worst drop of the net, so the map shows where the drop gathers.
+        write_map(out / f"{net}_map.png", scaled, max(drop, 1e-6))
         print(f"{net}: {len(scaled)} points, worst drop {drop:.2f} mV at ({x:.1f}, {y:.1f}) um "
               f"at {SCALE} times the workload power, {100 * drop / 1000 / SUPPLY_V:.2f}% of {SUPPLY_V} V, "
               f"map {out / (net + '_map.png')}")
