@@ -358,14 +358,14 @@ for net in block.getNets():
                 if not shape.isVia():
                     supply_layers.add(shape.getTechLayer().getName())
     elif net.getWire() is not None:
-        decoder = odb.dbWireShapeItr()
+        decoder = odb.dbWireDecoder()
         decoder.begin(net.getWire())
         while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
                 break
-            if not shape.isVia():
-                signal_wire_layers.add(shape.getTechLayer().getName())
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                signal_wire_layers.add(decoder.getLayer().getName())
 check(all(levels.get(layer, 99) <= levels[SUPPLY_TOP] for layer in supply_layers),
       f"supply wires on {sorted(supply_layers)}, above {SUPPLY_TOP}")
 check(all(levels.get(layer, 99) <= levels[SIGNAL_LAYERS[1]] for layer in signal_wire_layers),
