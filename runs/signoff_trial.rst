@@ -12,9 +12,9 @@ Results
    * - Check
      - Result
      - Main figure or item
-   * - lock, design, size, structure, placement, crossings, coverage, grid, bench, equiv, parasitics, corners, macros, constrained, exceptions, gatesim, power, ir
+   * - lock, design, size, structure, placement, crossings, coverage, grid, bench, equiv, parasitics, corners, macros, constrained, exceptions, gatesim, power, ir, lvs
      - pass
-     - gatesim: all 12 bench runs, MBIST among them, pass on the synthesized and the routed netlist from four starts (24 of 24)
+     - gatesim: all 12 bench runs, MBIST among them, pass on the synthesized and the routed netlist from four starts (24 of 24); lvs: 24 of 24 items on the GDS
    * - antenna
      - open
      - 2 nets, antenna ratios 368 and 478 against 200
