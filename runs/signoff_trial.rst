@@ -30,6 +30,12 @@ Results
    * - sdc
      - fail
      - port delays were written from the mean clock arrival; against the pad edge the link inputs read 3.99 to 12.99 ns (fixed since: "Board budgets count from the clock edge at the pad")
+   * - rtl
+     - fail
+     - 475 of 8,535 registers' next states differ from the RTL, the input FIFO read pointers and their synchronizers: the trial's netlist predates the registered grant
+   * - mutants
+     - pass
+     - as in ``make test``
    * - routing
      - fail
      - ``top_layer``: the 63 signal ports' pins sit on the bond pads' TopMetal2, which the limit of Metal5 counts as routing
