@@ -40,7 +40,11 @@ Results
      - fail
      - ``top_layer``: the 63 signal ports' pins sit on the bond pads' TopMetal2, which the limit of Metal5 counts as routing
 
-Static IR drop at 1.25 times the workload's power, from this run's voltage files (``make ir-report IR_FOLDER=build/signoff/backend_full2/ir``):
+The run ended ``SIGNOFF FAIL``: 21 checks passed; rtl, routing, electrical, sdc and record failed; antenna, drc, slack and clocks were open. DRC found 11 markers: the global Activ (AFil.g) and GatPoly (GFil.g) densities, Metal2 coverage in six 800 um windows (M2Fil.h), two NW.b1 spacings between n-wells at (1002.3, 853.1) and (1702.5, 853.1) um, and one TopMetal2 spacing (TM2.bR) at (1264.1, 2138.4) um. record failed because runs/signoff.csv has no row yet, which only a sign-off run of the current design should write.
+
+Power was 18.5 mW (clock 6.7, macros 0.9, pads 4.0 mW). That figure is the average over the whole ``workload`` run, 445 us, of which the first 232 us load the table over SPI with the SRAMs idle, so it is well under the power virus's own power. The configuration now takes the window between the bench's ``virus_start_ns`` and ``virus_end_ns`` figures.
+
+Static IR drop from this run's voltage files (``make ir-report IR_FOLDER=build/signoff/backend_full2/ir``), scaled by 1.25 from the whole run's average power, so an underestimate of the virus's drop:
 
 .. code-block:: text
 

@@ -63,6 +63,9 @@ reason = "the board load of 5 pF exceeds every sg13g2 output pad's Liberty limit
 [power]
 mode = "func"
 workload = "test=workload"
+# The run spends its first 232 us loading the table over SPI; the power virus itself runs between these figures.
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
