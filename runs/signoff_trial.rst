@@ -42,14 +42,21 @@ Results
 
 The run ended ``SIGNOFF FAIL``: 21 checks passed; rtl, routing, electrical, sdc and record failed; antenna, drc, slack and clocks were open. DRC found 11 markers: the global Activ (AFil.g) and GatPoly (GFil.g) densities, Metal2 coverage in six 800 um windows (M2Fil.h), two NW.b1 spacings between n-wells at (1002.3, 853.1) and (1702.5, 853.1) um, and one TopMetal2 spacing (TM2.bR) at (1264.1, 2138.4) um. record failed because runs/signoff.csv has no row yet, which only a sign-off run of the current design should write.
 
-Power was 18.5 mW (clock 6.7, macros 0.9, pads 4.0 mW). That figure is the average over the whole ``workload`` run, 445 us, of which the first 232 us load the table over SPI with the SRAMs idle, so it is well under the power virus's own power. The configuration now takes the window between the bench's ``virus_start_ns`` and ``virus_end_ns`` figures.
-
-Static IR drop from this run's voltage files (``make ir-report IR_FOLDER=build/signoff/backend_full2/ir``), scaled by 1.25 from the whole run's average power, so an underestimate of the virus's drop:
+Power was 18.5 mW (clock 6.7, macros 0.9, pads 4.0 mW). That figure is the average over the whole ``workload`` run, 445 us, of which the first 232 us load the table over SPI with the SRAMs idle, so it is well under the power virus's own power. The configuration now takes the window between the bench's ``virus_start_ns`` and ``virus_end_ns`` figures, and ``signoff --only power,ir`` on the same database then gives:
 
 .. code-block:: text
 
-   VDD: 180129 points, worst drop 1.71 mV at (763.7, 1602.7) um at 1.25 times the workload power, 0.14% of 1.2 V
-   VSS: 180117 points, worst drop 1.85 mV at (1919.0, 1765.3) um at 1.25 times the workload power, 0.15% of 1.2 V
+   PASS  power        5 of 5 items passed, 271 s
+           note: activity is counted from 232400 to 370400 ns of the run's 445000
+   PASS  ir           2 of 2 items passed, 480 s
+   figures: power_mw=39.679
+
+That is 39.7 mW: internal 24.3, switching 15.4, clock 7.7, SRAM macros 8.9 and pads 12.7 mW. The SRAMs draw less than the plan's 24 mW estimate, which rested on typical energies per access, and sign-off's own drop at that power is 2.31 mV (0.19% against the 1.6% limit). Static IR drop at 1.25 times that power, from the voltage files of the windowed run (``make ir-report IR_FOLDER=build/signoff/backend_power/ir``):
+
+.. code-block:: text
+
+   VDD: 180129 points, worst drop 2.88 mV at (763.7, 1602.7) um at 1.25 times the workload power, 0.24% of 1.2 V
+   VSS: 180117 points, worst drop 2.38 mV at (1919.0, 1765.3) um at 1.25 times the workload power, 0.20% of 1.2 V
    ir-report PASS
 
 The maps (``ir_vdd_trial.png``, ``ir_vss_trial.png``, blue none and red the net's worst) show the drop gathering over the north band, farthest from the core pads' straps. The activity comes from the bench's ``workload`` run on the routed netlist without cell delays, so glitch power is left out, and the netlist is the trial's.
