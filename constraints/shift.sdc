@@ -1,6 +1,6 @@
 # CLOCKS
 # The tester shifts every chain at 20 MHz on all three clock pads, driven from one source, so the three clocks are
-# timed together in this mode and no crossing bound applies.
+# timed together in this mode.
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name link_clk -period 50.0 [get_ports link_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
@@ -15,9 +15,23 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift: the tester holds rst_n high while it shifts, and pulses it only in capture, which is timed as func.
+set_case_analysis 1 [get_ports rst_n]
+
 # Test pin delays, from the shift budget
-set_input_delay -clock core_clk -max 11.0 [get_ports {test_mode scan_en rst_n}]
-set_input_delay -clock core_clk -min 2.0 [get_ports {test_mode scan_en rst_n}]
+set_input_delay -clock core_clk -max 11.0 [get_ports {test_mode scan_en}]
+set_input_delay -clock core_clk -min 2.0 [get_ports {test_mode scan_en}]
+
+# PATHS BETWEEN CLOCKS
+# No chain mixes clock domains, so in shift a path from a register of one clock to a register of another ends at a
+# data input that the scan mux does not select. Setup stays timed, and the hold check is dropped on such paths only.
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock link_clk]
+# As above, from the link side.
+set_false_path -hold -from [all_registers -clock link_clk] -to [all_registers -clock core_clk]
+# As above, from the SPI side.
+set_false_path -hold -from [all_registers -clock spi_sclk] -to [all_registers -clock core_clk]
+# As above, toward the SPI side.
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock spi_sclk]
 
 # LINK AND LOCAL PINS
 # Board budgets count from the clock edge at its pad.

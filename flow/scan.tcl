@@ -383,10 +383,12 @@ dict for {clock chain_pins} $domain_pins {
 }
 
 # STITCHING
-# The head takes the receive pad's output, each flop takes the output of the one before, and a mux in front of the
-# transmit pad passes the tail while test_mode is high. A scan hop over 100 um starts with a buffer beside its
+# The head takes the receive pad's output through an AND with test_mode, each flop takes the output of the one
+# before, and a mux in front of the transmit pad passes the tail while test_mode is high. The AND holds every head's
+# scan input at 0 in the functional modes, so no path runs from a board input into another domain's scan input. A scan hop over 100 um starts with a buffer beside its
 # source, so the long wire does not load the functional net.
 set mux_master [$db findMaster sg13g2_mux2_1]
+set and_master [$db findMaster sg13g2_and2_1]
 set buffer_master [$db findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
 set hop_limit 100.0
@@ -417,9 +419,9 @@ proc scan_hop {net x y iterm} {
   $iterm connect $net
 }
 
-# One buffer beside the test_mode pad drives the transmit muxes. The pad already drives its fanout limit, so the
-# buffer also takes the SPI target's loads, which run at 10 MHz; the core and link reset bypasses keep their short
-# path.
+# One buffer beside the test_mode pad drives the transmit muxes and the head gates. The pad already drives its fanout
+# limit, so the buffer also takes the SPI target's loads, which run at 10 MHz; the core and link reset bypasses keep
+# their short path.
 set select [odb::dbInst_create $block $buffer_master scan_out_select_buffer]
 set select_net [odb::dbNet_create $block scan_out_select]
 foreach iterm [$test_mode getITerms] {
@@ -438,8 +440,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $chain] clock order
   set link [expr {$chain / 2}]
   set bit [expr {$chain % 2}]
-  set previous [pad_net link${link}_rx_data_$bit p2c]
   lassign [location_of [[$block findInst u_pad_link${link}_rx_data_$bit] findITerm p2c]] x y
+  set gate [odb::dbInst_create $block $and_master scan_in_gate_link${link}_$bit]
+  set previous [odb::dbNet_create $block scan_in_link${link}_rx_data_$bit]
+  [$gate findITerm A] connect [pad_net link${link}_rx_data_$bit p2c]
+  [$gate findITerm B] connect $select_net
+  [$gate findITerm X] connect $previous
+  place_near $gate $x $y
   set names {}
   foreach member $order {
     set inst [lindex $member 0]

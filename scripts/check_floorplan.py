@@ -295,6 +295,15 @@ def is_flop(source):
     return not isinstance(source, str) and source is not None and re.match(r"sg13g2_s?df", source.getInst().getMaster().getName())
 
 
+# A chain head takes its receive pad through an AND gate whose other input is test_mode.
+def is_head_gate(source):
+    if isinstance(source, str) or source is None or not re.match(r"sg13g2_and2_", source.getInst().getMaster().getName()):
+        return False
+    pad = driver(source.getInst().findITerm("A"))
+    return (not isinstance(pad, str) and pad is not None and pad.getInst().getMaster().getName() == "sg13g2_IOPadIn"
+            and re.search(r"link\d_rx_data", pad.getInst().getName()) is not None)
+
+
 links = 0
 heads = 0
 loose = []
@@ -303,9 +312,7 @@ for inst in flops:
     data_source = driver(inst.findITerm("D"))
     if is_flop(scan_source) and scan_source != data_source:
         links += 1
-    elif (scan_source != data_source and not isinstance(scan_source, str) and scan_source is not None
-          and scan_source.getInst().getMaster().getName() == "sg13g2_IOPadIn"
-          and re.search(r"link\d_rx_data", scan_source.getInst().getName())):
+    elif scan_source != data_source and is_head_gate(scan_source):
         heads += 1
     else:
         loose.append(inst.getName())
