@@ -15,11 +15,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # DIE AND CORE
 # The south pad row sets the die: 23 pads, two corners, the bond pad and seal ring offsets and a filler beside every
-# pad. The core holds the scan netlist and the SRAMs at 53% and sits centred inside the pad ring.
+# pad. The core holds the placed design and the SRAMs at 53% and sits centred inside the pad ring, 40 um from the
+# pad rows.
 set pad_depth 180.0
 set pad_offset 140.0
 set die_size 2520.0
-set core_size 1758.0
+set core_size 1800.0
 set core_low [expr {($die_size - $core_size) / 2}]
 set core_high [expr {$core_low + $core_size}]
 initialize_floorplan -site CoreSite \

@@ -2,7 +2,7 @@ source flow/setup.tcl
 load_stage 2_floorplan.odb
 
 # CORE GRID
-# The ring sits in the 61 um gap between core and pads and takes its feed from the four core pad pairs.
+# The ring sits in the 40 um gap between core and pads and takes its feed from the four core pad pairs.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 5.0 -connect_to_pads
