@@ -268,13 +268,18 @@ proc split_groups {items size} {
   return [concat [split_groups [lrange $sorted 0 $first-1] $size] [split_groups [lrange $sorted $first end] $size]]
 }
 
-# Each buffer is sized for its group's wire, estimated from the group's spread, and its pins.
-proc leaf_master {group} {
+# Each buffer is sized for its group's wire, estimated from the group's spread and, for a buffer away from the
+# group, the distance to its centre, and for its pins.
+proc leaf_master {group {from {}}} {
   set xs [lmap item $group {lindex $item 0}]
   set ys [lmap item $group {lindex $item 1}]
   set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $from]} {
+    lassign [centre_of_items $group] x y
+    set wire [expr {$wire + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+  }
   set load [expr {1.5 * $wire * 0.15 + 5.0 * [llength $group]}]
-  foreach {master limit} {sg13g2_buf_4 60.0 sg13g2_buf_8 150.0} {
+  foreach {master limit} {sg13g2_buf_4 40.0 sg13g2_buf_8 100.0} {
     if {$load < $limit} {
       return $master
     }
@@ -283,6 +288,8 @@ proc leaf_master {group} {
 }
 
 proc add_leaf {master x y} {
+  set x [expr {min(max($x, $::core_x0 + 5.0), $::core_x1 - 5.0)}]
+  set y [expr {min(max($y, $::core_y0 + 5.0), $::core_y1 - 5.0)}]
   set name clock_leaf_[incr ::leaf_count]
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_out]
@@ -305,13 +312,18 @@ proc join_items {items net} {
   }
 }
 
+proc centre_of_items {items} {
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+  return [list $x $y]
+}
+
 # items: {x y iterm}. Returns the top items, at most limit of them, still to be joined to the driver.
 proc build_levels {items limit} {
   while {[llength $items] > $limit} {
     set next {}
     foreach group [split_groups $items 8] {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      lassign [centre_of_items $group] x y
       set inst [add_leaf [leaf_master $group] $x $y]
       join_items $group [[$inst findITerm X] getNet]
       lappend next [list $x $y [$inst findITerm A]]
@@ -338,20 +350,39 @@ proc build_leaves {net} {
       lappend registers $item
     }
   }
-  if {[llength $registers] + [llength $gates] <= 8} {
-    return 0
-  }
-  set limit [expr {[llength $gates] && [llength $registers] ? 4 : 8}]
-  set top [concat [build_levels $registers $limit] [build_levels $gates $limit]]
-  # A gate is a weak driver: one strong buffer beside it drives the spread.
   set driver {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
   }
-  if {[is_gate $driver] && ![string match clock_trunk_* [[$driver getInst] getName]] && [llength $top] > 1} {
-    set inst [add_leaf [leaf_master $top] {*}[location $driver]]
+  # A clock gate, an inverter from synthesis or a pad is a weak driver, so a buffer beside it drives even a few loads.
+  # The SPI clock pad alone gave its three clock gates 0.7 ns of slew at slow. A gate can sit far from its registers,
+  # so the buffer is sized for the distance too.
+  set weak [expr {[regexp {gcp|_inv_|_buf_|IOPad} [[[$driver getInst] getMaster] getName]] \
+    && ![string match clock_* [[$driver getInst] getName]]}]
+  if {[llength $registers] + [llength $gates] <= 8} {
+    if {!$weak || [llength $registers] + [llength $gates] == 0} {
+      return 0
+    }
+    set items [concat $registers $gates]
+    set inst [add_leaf [leaf_master $items [location $driver]] {*}[location $driver]]
+    join_items $items [[$inst findITerm X] getNet]
+    [$inst findITerm A] connect $net
+    return 1
+  }
+  set limit [expr {[llength $gates] && [llength $registers] ? 4 : 8}]
+  set top [concat [build_levels $registers $limit] [build_levels $gates $limit]]
+  # One strong buffer beside a weak driver drives the spread. Below a pad, whose loads can lie a millimetre away, a
+  # second buffer amid the loads takes them.
+  if {$weak && [llength $top] > 1} {
+    if {[string match *IOPad* [[[$driver getInst] getMaster] getName]]} {
+      set centre [centre_of_items $top]
+      set inst [add_leaf [leaf_master $top] {*}$centre]
+      join_items $top [[$inst findITerm X] getNet]
+      set top [list [list {*}$centre [$inst findITerm A]]]
+    }
+    set inst [add_leaf [leaf_master $top [location $driver]] {*}[location $driver]]
     join_items $top [[$inst findITerm X] getNet]
     set top [list [list {*}[location $driver] [$inst findITerm A]]]
   }
@@ -509,6 +540,8 @@ write_db $build/6_cts_tree.odb
 # exists. Setup is repaired at the slow corner and hold at both, the fast one binding except at the SRAM address pins.
 set ::clock_tree_built 1
 read_flow_sdc
+# Reading the constraints creates the clocks afresh, as ideal ones.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_report cts_tree
 

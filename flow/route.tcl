@@ -2,25 +2,15 @@ source flow/setup.tcl
 source flow/stage.tcl
 set ::clock_tree_built 1
 load_stage $::env(STAGE_INPUT)
+set_propagated_clock [all_clocks]
+# Detailed routing is most of the flow's time: it takes eight threads, always eight, so that runs repeat.
+set_thread_count 8
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set step $::env(ROUTE_STEP)
 
-# LAYERS
-# Signals on Metal1 to Metal5, clocks on Metal3 to Metal5; TopMetal1 and TopMetal2 carry the grid alone. Nothing
-# crosses the SRAM block upright (Metal2 to Metal4 are closed over the macros), so the channels' traffic goes round
-# it, and global routing keeps most of the vertical capacity. Metal2 is held back a little for the detailed router.
-set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal1 0.3
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_wire_rc -clock -h_resistance 1.11e-3 -h_capacitance 1.34e-4 -v_resistance 0.631e-3 -v_capacitance 1.66e-4
-
-set diode sg13g2_antennanp
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+route_settings
 
 proc overflow_of {messages} {
   set total 0
@@ -119,33 +109,7 @@ if {$step eq "global"} {
   check_placement -verbose
 
   # DETAILED ROUTE
-  # ROUTE_ITERATIONS caps the detailed router's passes for a trial that is not meant to converge.
-  set iterations 64
-  if {[info exists ::env(ROUTE_ITERATIONS)]} {
-    set iterations $::env(ROUTE_ITERATIONS)
-  }
-  set route_options [list -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-    -droute_end_iter $iterations -verbose 1]
-  detailed_route {*}$route_options
-  set violations [detailed_route_num_drvs]
-  puts "detailed route violations: $violations"
-
-  # Antenna rounds: each takes the diodes' room from the fill and routes the changes again. They wait for a clean
-  # route, since each round reruns the router's first passes.
-  set antennas [check_antennas]
-  set round 0
-  while {$antennas > 0 && $violations == 0 && $round < 3} {
-    incr round
-    remove_fillers
-    repair_antennas $diode -iterations 1 -ratio_margin 20
-    detailed_placement
-    filler_placement $fill_cells
-    global_connect
-    detailed_route {*}$route_options
-    set violations [detailed_route_num_drvs]
-    set antennas [check_antennas]
-  }
-  set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
+  lassign [routed_detailed route] violations antennas
   puts "antenna violations after detailed route: $antennas"
   global_connect
   estimate_parasitics -global_routing

@@ -29,6 +29,8 @@ set ::clock_tree_built 1
 foreach file {board func crossings} {
   read_sdc constraints/$file.sdc
 }
+# The constraints leave clocks ideal; sign-off propagates them through the tree, and so does this report.
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Routed wires are extracted; a placed database gets the placement estimate.
