@@ -333,6 +333,36 @@ proc build_levels {items limit} {
   return $items
 }
 
+# The SRAM strips between the channels are closed to upright wires, so a group that spans two regions detours round
+# the block. Registers below a gate are split by region first, each region gets its own subtree down from one
+# buffer, and only those buffers share the wires between regions. Below a gate of the walk, the region-blind groups
+# left 78 register clock pins over 150 ps of slew at global route.
+proc by_region {items} {
+  set found [dict create]
+  foreach item $items {
+    dict lappend found [region_of {*}[lrange $item 0 1] {south west north east channel0 channel1 channel2}] $item
+  }
+  return $found
+}
+
+proc build_registers {registers limit} {
+  set by_region [by_region $registers]
+  if {[dict size $by_region] <= 1} {
+    return [build_levels $registers $limit]
+  }
+  set top {}
+  dict for {region items} $by_region {
+    set subtree [build_levels $items 1]
+    if {[llength $items] == 1} {
+      set inst [add_leaf [leaf_master $subtree] {*}[lrange [lindex $subtree 0] 0 1]]
+      join_items $subtree [[$inst findITerm X] getNet]
+      set subtree [list [list {*}[lrange [lindex $subtree 0] 0 1] [$inst findITerm A]]]
+    }
+    lappend top {*}$subtree
+  }
+  return [build_levels $top $limit]
+}
+
 proc is_gate {iterm} {
   return [regexp {gcp|_inv_|_buf_} [[[$iterm getInst] getMaster] getName]]
 }
@@ -361,7 +391,7 @@ proc build_leaves {net} {
   # so the buffer is sized for the distance too.
   set weak [expr {[regexp {gcp|_inv_|_buf_|IOPad} [[[$driver getInst] getMaster] getName]] \
     && ![string match clock_* [[$driver getInst] getName]]}]
-  if {[llength $registers] + [llength $gates] <= 8} {
+  if {[llength $registers] + [llength $gates] <= 8 && [dict size [by_region $registers]] <= 1} {
     if {!$weak || [llength $registers] + [llength $gates] == 0} {
       return 0
     }
@@ -372,10 +402,10 @@ proc build_leaves {net} {
     return 1
   }
   set limit [expr {[llength $gates] && [llength $registers] ? 4 : 8}]
-  set top [concat [build_levels $registers $limit] [build_levels $gates $limit]]
+  set top [concat [build_registers $registers $limit] [build_levels $gates $limit]]
   # One strong buffer beside a weak driver drives the spread. Below a pad, whose loads can lie a millimetre away, a
   # second buffer amid the loads takes them.
-  if {$weak && [llength $top] > 1} {
+  if {$weak} {
     if {[string match *IOPad* [[[$driver getInst] getMaster] getName]]} {
       set centre [centre_of_items $top]
       set inst [add_leaf [leaf_master $top] {*}$centre]
