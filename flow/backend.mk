@@ -6,7 +6,7 @@ FOWEY_PLACED := $(if $(wildcard flow/scan.tcl),$(FOWEY_BUILD)/5s_scan.odb,$(FOWE
 FOWEY_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FOWEY_BACKEND_TCL := flow/setup.tcl flow/stage.tcl
 
-.PHONY: cts route final gds clock-report
+.PHONY: cts route eco final gds clock-report
 
 # CLOCK TREE
 $(FOWEY_BUILD)/hash/cts.sha: $(FOWEY_PLACED) $(FOWEY_BACKEND_TCL) flow/clock.tcl $(FOWEY_SDC) FORCE
@@ -35,8 +35,19 @@ $(FOWEY_BUILD)/8_route.odb: $(FOWEY_BUILD)/hash/route.sha
 
 route: $(FOWEY_BUILD)/8_route.odb
 
+# REPAIR ON EXTRACTED PARASITICS
+# Slew, capacitance, setup and hold on the routed wires, as an ECO: new and resized cells move, and only their nets
+# are routed again.
+$(FOWEY_BUILD)/hash/eco.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/eco.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/hash/eco.sha
+	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log flow/eco.tcl
+
+eco: $(FOWEY_BUILD)/9_eco.odb
+
 # FINAL DATABASE, DEF AND NETLIST
-$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha
@@ -62,7 +73,7 @@ gds: $(FOWEY_BUILD)/final.gds
 
 # CLOCK REPORT
 # Insertion delay and skew of the latest database built, or of CLOCK_DB.
-CLOCK_DB ?= $(lastword $(wildcard $(addprefix $(FOWEY_BUILD)/,6_cts.odb 7_grt.odb 8_route.odb final.odb)))
+CLOCK_DB ?= $(lastword $(wildcard $(addprefix $(FOWEY_BUILD)/,6_cts.odb 7_grt.odb 8_route.odb 9_eco.odb final.odb)))
 
 clock-report:
 	@test -n "$(CLOCK_DB)" || { echo "clock-report: no database after the clock tree in $(FOWEY_BUILD)"; exit 1; }

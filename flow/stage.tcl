@@ -65,3 +65,51 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
 }
+
+# ROUTING SETTINGS
+# Signals on Metal1 to Metal5, clocks on Metal3 to Metal5; TopMetal1 and TopMetal2 carry the grid alone. Nothing
+# crosses the SRAM block upright (Metal2 to Metal4 are closed over the macros), so the channels' traffic goes round
+# it, and global routing keeps most of the vertical capacity. Metal2 is held back a little for the detailed router.
+set diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc route_settings {} {
+  set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+  set_global_routing_layer_adjustment Metal1 0.3
+  set_global_routing_layer_adjustment Metal2 0.25
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+  set_wire_rc -clock -h_resistance 1.11e-3 -h_capacitance 1.34e-4 -v_resistance 0.631e-3 -v_capacitance 1.66e-4
+}
+
+# DETAILED ROUTE WITH ANTENNA ROUNDS
+# Each round takes the diodes' room from the fill and routes the changes again. Rounds wait for a clean route, since
+# each reruns the router's first passes. ROUTE_ITERATIONS caps the router's passes for a trial that is not meant to
+# converge. Returns the router's violations and the antenna count.
+proc routed_detailed {name} {
+  set iterations 64
+  if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set iterations $::env(ROUTE_ITERATIONS)
+  }
+  set options [list -output_drc $::build/reports/${name}_drc.rpt -output_maze $::build/reports/${name}_maze.log \
+    -droute_end_iter $iterations -verbose 1]
+  detailed_route {*}$options
+  set violations [detailed_route_num_drvs]
+  puts "detailed route violations: $violations"
+  set antennas [check_antennas]
+  set round 0
+  while {$antennas > 0 && $violations == 0 && $round < 3} {
+    incr round
+    remove_fillers
+    repair_antennas $::diode -iterations 1 -ratio_margin 20
+    detailed_placement
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route {*}$options
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas]
+  }
+  set antennas [check_antennas -report_file $::build/reports/${name}_antennas.rpt]
+  return [list $violations $antennas]
+}
