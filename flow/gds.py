@@ -75,16 +75,17 @@ else:
     print("seal ring: %.1f x %.1f um inside a %.1f um edge" % (width, height, edge))
 
 # ACTIV AND GATPOLY FILL
-# Tiles of 5 x 7 um: an Activ square and a GatPoly bar 1.1 um above it, outside every cell outline and inside the
-# seal ring. The kit's metal fill follows as a second step.
+# Tiles of 5.6 x 5.6 um, each a GatPoly bar across an Activ block and 0.2 um past its sides, as the kit's Magic fill
+# generator draws them. The bar lies over the block so that both layers reach their global minimum density on the
+# little area outside the cells. Tiles keep 5 um inside the seal ring and 2 um from every cell outline. The kit's
+# metal fill follows as a second step.
 activ_fill = layout.layer(1, 22)
 gatpoly_fill = layout.layer(5, 22)
 tile = layout.create_cell("fowey_fill_activ_gatpoly")
-tile.shapes(activ_fill).insert(pya.DBox(0.8, 0.8, 4.2, 4.2))
-tile.shapes(gatpoly_fill).insert(pya.DBox(0.8, 5.3, 4.2, 6.7))
-seal_margin = 70.0
-inside = pya.Region(pya.DBox(die[0] + seal_margin, die[1] + seal_margin,
-                             die[2] - seal_margin, die[3] - seal_margin).to_itype(layout.dbu))
+tile.shapes(activ_fill).insert(pya.DBox(0.65, 0.4, 4.95, 5.2))
+tile.shapes(gatpoly_fill).insert(pya.DBox(0.45, 1.0, 5.15, 4.6))
+seal_ring = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+inside = seal_ring.merged().holes().sized(-int(5.0 / layout.dbu))
 outlines = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("VIA_") or instance.cell_index == tile.cell_index():
@@ -94,7 +95,8 @@ for instance in top.each_inst():
     outlines.insert(instance.bbox())
 outlines.merge()
 free = inside - outlines.sized(int(2.0 / layout.dbu))
-top.fill_region(free, tile.cell_index(), pya.DBox(0, 0, 5.0, 7.0).to_itype(layout.dbu), pya.Point(0, 0))
+pitch = pya.DBox(0, 0, 5.6, 5.6).to_itype(layout.dbu)
+top.fill_region(free, tile.cell_index(), pitch, pya.Point(0, 0))
 print("fill tiles: %d" % sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index()))
 
 if errors:
