@@ -6,7 +6,7 @@ FOWEY_PLACED := $(if $(wildcard flow/scan.tcl),$(FOWEY_BUILD)/5s_scan.odb,$(FOWE
 FOWEY_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FOWEY_BACKEND_TCL := flow/setup.tcl flow/stage.tcl
 
-.PHONY: cts route eco final gds clock-report
+.PHONY: cts route eco final gds handoff clock-report
 
 # CLOCK TREE
 $(FOWEY_BUILD)/hash/cts.sha: $(FOWEY_PLACED) $(FOWEY_BACKEND_TCL) flow/clock.tcl $(FOWEY_SDC) FORCE
@@ -53,7 +53,7 @@ $(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) flo
 $(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha
 	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/final.log flow/finish.tcl
 
-$(FOWEY_BUILD)/final.def $(FOWEY_BUILD)/final.v: $(FOWEY_BUILD)/final.odb
+$(FOWEY_BUILD)/final.def $(FOWEY_BUILD)/final.v $(FOWEY_BUILD)/final.pg.v: $(FOWEY_BUILD)/final.odb
 
 final: $(FOWEY_BUILD)/final.odb
 
@@ -70,6 +70,40 @@ $(FOWEY_BUILD)/final.gds: $(FOWEY_BUILD)/hash/gds.sha
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 gds: $(FOWEY_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Abstract, parasitics and a timing model of every corner from the final database, the constraints of every mode as
+# sign-off reads them, and copies of the GDS and netlists.
+FOWEY_HANDOFF := $(FOWEY_BUILD)/handoff
+FOWEY_HANDOFF_CORNERS := slow typical fast
+FOWEY_HANDOFF_SPEF := $(FOWEY_HANDOFF_CORNERS:%=$(FOWEY_HANDOFF)/fowey_%.spef)
+FOWEY_HANDOFF_LIB := $(FOWEY_HANDOFF_CORNERS:%=$(FOWEY_HANDOFF)/fowey_%.lib)
+FOWEY_HANDOFF_SDC := $(addprefix $(FOWEY_HANDOFF)/fowey_,func.sdc shift.sdc mbist.sdc)
+FOWEY_HANDOFF_COPIES := $(addprefix $(FOWEY_HANDOFF)/fowey,.gds .v .pg.v)
+
+$(FOWEY_BUILD)/hash/handoff.sha: $(FOWEY_BUILD)/final.odb flow/handoff.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_HANDOFF)/fowey.lef $(FOWEY_HANDOFF_SPEF) &: $(FOWEY_BUILD)/hash/handoff.sha
+	$(FOWEY_ENV) HANDOFF_STEP=extract $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/handoff_extract.log flow/handoff.tcl
+
+$(FOWEY_HANDOFF_LIB): $(FOWEY_HANDOFF)/fowey_%.lib: $(FOWEY_HANDOFF)/fowey_%.spef
+	$(FOWEY_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$* $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/handoff_$*.log \
+	  flow/handoff.tcl
+
+$(FOWEY_HANDOFF)/fowey_func.sdc: constraints/board.sdc constraints/func.sdc constraints/crossings.sdc
+$(FOWEY_HANDOFF)/fowey_shift.sdc: constraints/board.sdc constraints/shift.sdc
+$(FOWEY_HANDOFF)/fowey_mbist.sdc: constraints/board.sdc constraints/mbist.sdc constraints/crossings.sdc
+$(FOWEY_HANDOFF_SDC):
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(FOWEY_HANDOFF_COPIES): $(FOWEY_HANDOFF)/fowey%: $(FOWEY_BUILD)/final%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(FOWEY_HANDOFF)/fowey.lef $(FOWEY_HANDOFF_SPEF) $(FOWEY_HANDOFF_LIB) $(FOWEY_HANDOFF_SDC) \
+  $(FOWEY_HANDOFF_COPIES)
 
 # CLOCK REPORT
 # Insertion delay and skew of the latest database built, or of CLOCK_DB.
