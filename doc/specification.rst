@@ -156,7 +156,7 @@ Clock gates (``sg13g2_slgcp_1`` behind ``fowey_clock_gate``) sit on the FIFO ent
 Test
 ----
 
-The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs.
+The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head clocks about 3.7 ns after the pad edge at slow, later than the board's 2 ns of input hold, so a delay cell stands in front of each core chain's AND. Shift is timed with all three clocks at 20 MHz from one source. Paths between registers of different clocks end at data inputs that shift does not use, or at clock gates that ``scan_en`` holds open, so they keep their setup check and lose their hold check.
 
 ``fowey_mbist`` drives the BIST ports of all 12 SRAMs at the core clock, with one idle cycle before and after ``A_BIST_EN`` changes. Each slot compares its own DOUT registers with the expected word, so only twelve fail flags run back to the register block. Software starts MBIST over SPI with the router disabled. The table is left all zero and must be reloaded. ``A_DLY`` is tied to 1 as the SRAM datasheet asks.
 
@@ -166,7 +166,7 @@ Floorplan
 Area
 ~~~~
 
-The 12 SRAMs cover 6 x 93,181 + 6 x 49,489 = 856,000 um\ :sup:`2`. The planned 8,550 flops, as ``sg13g2_sdfrbp_1`` scan flops of 69 um\ :sup:`2`, cover 590,000 um\ :sup:`2`, and about 24,000 other cells about 260,000 um\ :sup:`2`, so about 0.85 mm\ :sup:`2` of standard cells. At 53% utilization the core is (0.856 + 0.85) / 0.53 = 3.22 mm\ :sup:`2`, about 1.80 mm square. The core size is set from the synthesized netlist, and the run records give the figure in force.
+The 12 SRAMs cover 6 x 93,181 + 6 x 49,489 = 856,000 um\ :sup:`2`. The planned 8,550 flops, as ``sg13g2_sdfrbp_1`` scan flops of 69 um\ :sup:`2`, cover 590,000 um\ :sup:`2`, and about 24,000 other cells about 260,000 um\ :sup:`2`, so about 0.85 mm\ :sup:`2` of standard cells. At 53% utilization the core is (0.856 + 0.85) / 0.53 = 3.22 mm\ :sup:`2`, about 1.80 mm square. Placement adds buffers and repairs to the synthesized netlist, so the core is sized for 53% of the placed design: 1,800 by 1,795.5 um, whole rows, at RTL freeze (run record "RTL freeze").
 
 Pad ring
 ~~~~~~~~
