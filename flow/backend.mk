@@ -37,7 +37,8 @@ route: $(FOWEY_BUILD)/8_route.odb
 
 # REPAIR ON EXTRACTED PARASITICS
 # Slew, capacitance, setup and hold on the routed wires, as an ECO: new and resized cells move, and only their nets
-# are routed again.
+# are routed again. Not yet in the chain to the final database: its detailed route stops on wires that it kept
+# (DRT-1010, record "Routed design and its sign-off").
 $(FOWEY_BUILD)/hash/eco.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/eco.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
@@ -47,7 +48,7 @@ $(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/hash/eco.sha
 eco: $(FOWEY_BUILD)/9_eco.odb
 
 # FINAL DATABASE, DEF AND NETLIST
-$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha
