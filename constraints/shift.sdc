@@ -25,8 +25,9 @@ set_input_delay -clock core_clk -min 2.0 [get_ports {test_mode scan_en}]
 # PATHS BETWEEN CLOCKS
 # No chain mixes clock domains, so in shift a path from a register of one clock to an end of another ends at a data
 # input that the scan mux does not select, or at a clock gate that scan_en holds open. Setup stays timed, and the
-# hold check is dropped on such paths only; board inputs keep theirs.
-set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks link_clk]
+# hold check is dropped on such paths only. Toward link_clk only registers are named, so that the chain outputs on
+# the link pins keep their hold check.
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock link_clk]
 # As above, from the link side.
 set_false_path -hold -from [all_registers -clock link_clk] -to [get_clocks core_clk]
 # As above, from the SPI side.

@@ -273,8 +273,8 @@ print(f"flip-flops: {len(flops)}, not scan: {len(plain)}")
 
 # SCAN CHAINS
 # Until stitching, the flow ties each scan input to the functional data. A chain link is a scan input fed by
-# another flop's output (through buffers) that is not also the flop's data, and a chain starts at a link receive
-# data pad.
+# another flop's output (through buffers and hold delay cells) that is not also the flop's data, and a chain starts
+# at a link receive data pad.
 def driver(iterm):
     net = iterm.getNet() if iterm else None
     while net is not None:
@@ -285,7 +285,7 @@ def driver(iterm):
         master = inst.getMaster().getName()
         if re.match(r"sg13g2_tie", master):
             return master
-        if not re.match(r"sg13g2_buf_", master):
+        if not re.match(r"sg13g2_(buf|dlygate)", master):
             return sources[0]
         net = inst.findITerm("A").getNet()
     return None

@@ -73,6 +73,12 @@ def main():
 
     out = ROOT / arguments.out
     out.mkdir(parents=True, exist_ok=True)
+
+    # The routed netlist holds the bond pads, which are metal only: each joins its pad cell's pad pin and nothing else.
+    if arguments.netlist:
+        bond_pad = out / "bondpad_70x70.v"
+        bond_pad.write_text("module bondpad_70x70 (inout pad);\nendmodule\n")
+        sources.append(bond_pad)
     image = out / "xcheck.vvp"
     compile_log = out / "compile.log"
     run_log = out / "run.log"
