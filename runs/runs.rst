@@ -150,3 +150,57 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - not measured
      - Routing corridor through the SRAM block
+   * - place 7
+     - detailed placement, 1,800 um core
+     - -0.006
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 53.0%
+     - RTL freeze
+   * - cts 3
+     - clock tree split by region, clocks propagated
+     - -0.011
+     - -0.017
+     - +0.040 (fast)
+     - not run
+     - not run
+     - not measured
+     - Clock pin slew and propagated clocks
+   * - grt 5
+     - global route of cts 3
+     - -0.626
+     - -9.9
+     - -0.129 (fast)
+     - 0
+     - not run
+     - not measured
+     - Clock pin slew and propagated clocks
+   * - route B
+     - detailed route of grt 5, three antenna rounds
+     - -3.135 (extracted)
+     - -253.7
+     - -0.158 (fast)
+     - 0
+     - 0 router, 0 antenna
+     - not measured
+     - Routed design and its sign-off
+   * - eco 1 to 3
+     - repair of route B on extracted parasitics; stopped (DPL-0033, GRT-0703, DRT-1010)
+     - -1.693 (predicted)
+     - not measured
+     - +0.050 (predicted)
+     - not run
+     - not run
+     - not measured
+     - Routed design and its sign-off
+   * - sign-off B
+     - whole sign-off of route B's GDS
+     - -3.055
+     - -195.2
+     - -0.157 (shift, slow)
+     - 0
+     - 0 router, 3 DRC (M2Fil.h)
+     - 55.9%
+     - Routed design and its sign-off
