@@ -156,7 +156,7 @@ Clock gates (``sg13g2_slgcp_1`` behind ``fowey_clock_gate``) sit on the FIFO ent
 Test
 ----
 
-The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head clocks about 3.7 ns after the pad edge at slow, later than the board's 2 ns of input hold, so a delay cell stands in front of each core chain's AND. Shift is timed with all three clocks at 20 MHz from one source. Paths between registers of different clocks end at data inputs that shift does not use, or at clock gates that ``scan_en`` holds open, so they keep their setup check and lose their hold check.
+The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head clocks about 3.7 ns after the pad edge at slow, later than the board's 2 ns of input hold, so the ECO stage puts a delay cell in front of each core chain's AND. That stage does not yet run through, so the routed layout lacks them (run record "Routed design and its sign-off"). Shift is timed with all three clocks at 20 MHz from one source. Paths between registers of different clocks end at data inputs that shift does not use, or at clock gates that ``scan_en`` holds open, so they keep their setup check and lose their hold check.
 
 ``fowey_mbist`` drives the BIST ports of all 12 SRAMs at the core clock, with one idle cycle before and after ``A_BIST_EN`` changes. Each slot compares its own DOUT registers with the expected word, so only twelve fail flags run back to the register block. Software starts MBIST over SPI with the router disabled. The table is left all zero and must be reloaded. ``A_DLY`` is tied to 1 as the SRAM datasheet asks.
 
