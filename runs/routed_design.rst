@@ -53,7 +53,7 @@ The nets that the router stopped on show no slanted segment in the routed databa
 Sign-off
 --------
 
-The whole run on the GDS of this route (``-D build=fowey_pre``, six jobs, about 70 minutes):
+The whole run on the GDS of this route (``-D build=fowey_pre``, six jobs). Every check but drc had given its result after 61 minutes. The drc check's density, front-end, back-end, well and five of its six extra-rule parts had ended after 80 minutes; the sixth extra-rule part was still running at 85 minutes, when this record was written, so the command's own drc verdict is not in it.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ The whole run on the GDS of this route (``-D build=fowey_pre``, six jobs, about 
      - fail, fixed since
      - 7 chain outputs on link transmit pins had lost their hold check in shift; with the shift constraints of this commit, ``--only constrained,exceptions,slack`` gives constrained 26 of 26 and exceptions 3 of 3
    * - drc
-     - open
-     - 3 markers, all M2Fil.h: Metal2 covers 23.7% and 24.6% (and one more window) of 800 um windows over the SRAM block, against 25%; the kit's bond pad against its I/O cell gives 834 Pad.fR markers, which the command notes and does not count
+     - open, not ended
+     - 3 markers in the parts that ended, all M2Fil.h: Metal2 covers 23.7% and 24.6% (and one more window) of 800 um windows over the SRAM block, against 25%; the kit's bond pad against its I/O cell gives 834 Pad.fR markers, which the command notes and does not count; one extra-rule part had not ended
    * - record
      - fail
      - runs/signoff.csv has no row; the run was made without ``--record``
