@@ -99,7 +99,6 @@ module fowey_walk (
     logic [31:0]       row_key;               // key of the row on DOUT
     logic [75:0]       row_packet;
     logic [75:0]       head_entry;
-    logic [63:0]       read_key_word;
     logic              row_hit;
     logic [23:0]       row_route;
 
@@ -413,15 +412,39 @@ module fowey_walk (
     assign empty = (entry_count == 2'd0) && (entry_rows == 2'd0);
 
     // TABLE READ RESULT
-    assign table_read_valid = table_read_stage[2];
-    assign table_read_route = route_word[table_read_slot];
+    // The slots' DOUT registers span the SRAM block, so the selected entry is registered here before it crosses
+    // to the register block. It reaches the register block one cycle after the DOUT capture.
+    logic [63:0] read_key_word;
+    logic        read_back_clk;
 
     assign read_key_word = key_word[table_read_slot];
 
-    always_comb begin
-        for (int i = 0; i < 32; i++) begin
-            table_read_key[i] = read_key_word[2 * i];
-            table_read_mask[i] = read_key_word[2 * i + 1];
+    fowey_clock_gate u_read_back_gate (
+        .clk       (clk),
+        .enable    (table_read_stage[2]),
+        .scan_en   (scan_en),
+        .gated_clk (read_back_clk)
+    );
+
+    always_ff @(posedge read_back_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_read_key <= '0;
+            table_read_mask <= '0;
+            table_read_route <= '0;
+        end else begin
+            for (int i = 0; i < 32; i++) begin
+                table_read_key[i] <= read_key_word[2 * i];
+                table_read_mask[i] <= read_key_word[2 * i + 1];
+            end
+            table_read_route <= route_word[table_read_slot];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_read_valid <= 1'b0;
+        end else begin
+            table_read_valid <= table_read_stage[2];
         end
     end
 

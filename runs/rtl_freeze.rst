@@ -44,3 +44,13 @@ The figures come from ``make place`` and ``make utilization CHECKS_ODB=build/fow
    utilization_pct   53.0
 
 At the floorplan, before placement adds its buffers, the same netlist reads ``Design area 1651683 um^2 51% utilization``.
+
+Changes after the freeze
+------------------------
+
+- ``fowey_walk``: the table read-back is registered in the walk before it crosses to the register block. The routed
+  design (runs/routed_design.rst) missed setup by 3.055 ns at slow from ``table_read_slot`` through the six-way
+  select of the slots' DOUT registers, which span the SRAM block, to ``read_key``, ``read_mask`` and ``read_route``
+  in the register block, about a millimetre away. The entry now reaches the register block one core cycle later,
+  which software cannot see: an SPI read of ``READ_KEY`` follows the ``TABLE_READ`` write by at least one SPI
+  transfer. The bench passes unchanged (``signoff run --only design,bench``: 17 of 17).
