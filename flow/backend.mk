@@ -4,7 +4,7 @@
 
 FOWEY_PLACED := $(if $(wildcard flow/scan.tcl),$(FOWEY_BUILD)/5s_scan.odb,$(FOWEY_BUILD)/5_place.odb)
 FOWEY_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-FOWEY_BACKEND_TCL := flow/setup.tcl flow/stage.tcl
+FOWEY_BACKEND_TCL := $(FOWEY_SETUP) flow/stage.tcl
 
 .PHONY: cts route eco final gds handoff clock-report
 
@@ -116,3 +116,22 @@ clock-report:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(FOWEY_BUILD)/reports/clock.rpt $(FOWEY_OPENROAD) scripts/clock_report.tcl \
 	  2>&1 | grep -v "^\[WARNING STA" | tee $(FOWEY_BUILD)/reports/clock_report.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -qx "clock-report PASS" $(FOWEY_BUILD)/reports/clock_report.log
+
+# WIRE CAPACITANCE CORRELATION
+# The final database's extracted wire capacitance at slow against the flow's placement and global-route estimates on
+# the global-route database, by routed length (runs/parasitic_correlation.rst).
+RC_SPEF ?= build/signoff/fowey/parasitics/slow_1p08V_125C.spef
+RC_BUILD := $(FOWEY_BUILD)/rc
+
+.PHONY: rc-correlation
+rc-correlation:
+	@mkdir -p $(RC_BUILD)
+	RC_ODB=$(FOWEY_BUILD)/7_grt.odb RC_SOURCE=placement RC_SETTINGS=flow/parasitics.tcl RC_CSV=$(RC_BUILD)/placement.csv \
+	  $(FOWEY_OPENROAD) -log $(RC_BUILD)/placement.log scripts/rc_correlation.tcl
+	RC_ODB=$(FOWEY_BUILD)/7_grt.odb RC_SOURCE=global_routing RC_SETTINGS=flow/parasitics.tcl \
+	  RC_CSV=$(RC_BUILD)/global_route.csv $(FOWEY_OPENROAD) -log $(RC_BUILD)/global_route.log scripts/rc_correlation.tcl
+	RC_ODB=$(FOWEY_BUILD)/final.odb RC_SOURCE=extracted RC_SPEF=$(RC_SPEF) RC_CSV=$(RC_BUILD)/extracted.csv \
+	  $(FOWEY_OPENROAD) -log $(RC_BUILD)/extracted.log scripts/rc_correlation.tcl
+	RC_ODB=$(FOWEY_BUILD)/final.odb RC_CSV=$(RC_BUILD)/lengths.csv openroad -python -exit -no_init scripts/wire_lengths.py
+	python3 scripts/rc_compare.py --extracted $(RC_BUILD)/extracted.csv --lengths $(RC_BUILD)/lengths.csv \
+	  placement=$(RC_BUILD)/placement.csv global_route=$(RC_BUILD)/global_route.csv | tee $(RC_BUILD)/correlation.txt

@@ -4,7 +4,10 @@
 
 FOWEY_BUILD := build/fowey
 FOWEY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FOWEY_SDC := constraints/board.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/crossings.sdc
+# The flow times func alone (read_flow_sdc), so only these files rerun its stages. Shift and mbist are judged by
+# sign-off.
+FOWEY_SDC := constraints/board.sdc constraints/func.sdc constraints/crossings.sdc
+FOWEY_SETUP := flow/setup.tcl flow/parasitics.tcl
 FOWEY_OPENROAD := openroad -exit -no_init -threads 4
 FOWEY_ENV := BUILD_DIR=$(FOWEY_BUILD) TMPDIR=/tmp
 
@@ -28,7 +31,7 @@ $(FOWEY_BUILD)/synth.v: $(FOWEY_BUILD)/hash/synth.sha
 synth: $(FOWEY_BUILD)/synth.v
 
 # FLOORPLAN, PADS, SRAMS AND SCAN FLOPS
-$(FOWEY_BUILD)/hash/floorplan.sha: $(FOWEY_BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/floorplan.sha: $(FOWEY_BUILD)/synth.v $(FOWEY_SETUP) flow/floorplan.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/2_floorplan.odb: $(FOWEY_BUILD)/hash/floorplan.sha
@@ -37,7 +40,7 @@ $(FOWEY_BUILD)/2_floorplan.odb: $(FOWEY_BUILD)/hash/floorplan.sha
 floorplan: $(FOWEY_BUILD)/2_floorplan.odb
 
 # POWER GRID
-$(FOWEY_BUILD)/hash/pdn.sha: $(FOWEY_BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/pdn.sha: $(FOWEY_BUILD)/2_floorplan.odb $(FOWEY_SETUP) flow/pdn.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/3_pdn.odb: $(FOWEY_BUILD)/hash/pdn.sha
@@ -47,13 +50,13 @@ $(FOWEY_BUILD)/3_pdn.odb: $(FOWEY_BUILD)/hash/pdn.sha
 pdn: $(FOWEY_BUILD)/3_pdn.odb
 
 # PLACEMENT
-$(FOWEY_BUILD)/hash/global_place.sha: $(FOWEY_BUILD)/3_pdn.odb flow/setup.tcl flow/global_place.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/global_place.sha: $(FOWEY_BUILD)/3_pdn.odb $(FOWEY_SETUP) flow/global_place.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/4_gpl.odb: $(FOWEY_BUILD)/hash/global_place.sha
 	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/4_gpl.log flow/global_place.tcl
 
-$(FOWEY_BUILD)/hash/detail_place.sha: $(FOWEY_BUILD)/4_gpl.odb flow/setup.tcl flow/detail_place.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/detail_place.sha: $(FOWEY_BUILD)/4_gpl.odb $(FOWEY_SETUP) flow/detail_place.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/5_place.odb: $(FOWEY_BUILD)/hash/detail_place.sha
