@@ -2,8 +2,6 @@ source flow/setup.tcl
 source flow/stage.tcl
 load_stage $::env(STAGE_INPUT)
 
-# Clock nets route on Metal3 to Metal5, across on Metal3 and Metal5 and up on Metal4.
-set_wire_rc -clock -h_resistance 1.11e-3 -h_capacitance 1.34e-4 -v_resistance 0.631e-3 -v_capacitance 1.66e-4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

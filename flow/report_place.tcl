@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_db $build/5_place.odb
 read_mode_sdc func
 source $platform/setRC.tcl
+source flow/parasitics.tcl
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports

@@ -6,15 +6,16 @@ set build $::env(BUILD_DIR)
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 # CORNERS
-# Repair sees both ends: setup at slow, hold at fast.
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+# Repair sees setup at slow and hold at every corner. The SRAMs' address hold is longest at typical.
+define_corners slow typ fast
+foreach corner {slow typ fast} suffix {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} \
+  io_suffix {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C} \
+  sram_suffix {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+  read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io_suffix.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  }
 }
 
 # Pads and macros never serve as buffers, and the kit's plain gating cells are kept for the gates synthesis made.
@@ -57,5 +58,6 @@ proc load_stage {odb} {
   read_db $::build/$odb
   read_flow_sdc
   source $::platform/setRC.tcl
+  source flow/parasitics.tcl
   set_dont_use $::dont_use_cells
 }

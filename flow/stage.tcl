@@ -80,7 +80,6 @@ proc route_settings {} {
   set_global_routing_layer_adjustment Metal3 0.15
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.1
-  set_wire_rc -clock -h_resistance 1.11e-3 -h_capacitance 1.34e-4 -v_resistance 0.631e-3 -v_capacitance 1.66e-4
 }
 
 # DETAILED ROUTE WITH ANTENNA ROUNDS

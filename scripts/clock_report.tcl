@@ -42,15 +42,24 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # The kit's rules are nominal. Capacitance is scaled by 1.12 for the slow corner, as sign-off does.
   define_process_corner -ext_model_index 0 slow
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   set spef [file rootname $report_file].spef
   write_spef $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF} text]} {
+    fail "no *C_UNIT 1 PF line in $spef"
+  }
+  set stream [open $spef w]
+  puts -nonewline $stream $text
+  close $stream
   read_spef $spef
   set parasitics extracted
 } else {
-  # Clock nets route on Metal3 to Metal5, as the flow estimates them.
-  set_wire_rc -clock -h_resistance 1.11e-3 -h_capacitance 1.34e-4 -v_resistance 0.631e-3 -v_capacitance 1.66e-4
+  source flow/parasitics.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
