@@ -390,6 +390,7 @@ dict for {clock chain_pins} $domain_pins {
 set mux_master [$db findMaster sg13g2_mux2_1]
 set and_master [$db findMaster sg13g2_and2_1]
 set buffer_master [$db findMaster sg13g2_buf_2]
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 set core [$block getCoreArea]
 set hop_limit 100.0
 set scan_length 0.0
@@ -441,9 +442,20 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set link [expr {$chain / 2}]
   set bit [expr {$chain % 2}]
   lassign [location_of [[$block findInst u_pad_link${link}_rx_data_$bit] findITerm p2c]] x y
+  set gate_input [pad_net link${link}_rx_data_$bit p2c]
+  # A core chain's head clocks about 3.7 ns after the clock pad at slow, later than the 2 ns for which the tester
+  # holds the receive data, so the scan input starts with a delay cell. Shift runs at 50 ns and has setup to spare.
+  if {$clock eq "core_clk"} {
+    set delay [odb::dbInst_create $block $delay_master scan_in_delay_link${link}_$bit]
+    set delayed [odb::dbNet_create $block scan_in_delayed_link${link}_$bit]
+    [$delay findITerm A] connect $gate_input
+    [$delay findITerm X] connect $delayed
+    place_near $delay $x $y
+    set gate_input $delayed
+  }
   set gate [odb::dbInst_create $block $and_master scan_in_gate_link${link}_$bit]
   set previous [odb::dbNet_create $block scan_in_link${link}_rx_data_$bit]
-  [$gate findITerm A] connect [pad_net link${link}_rx_data_$bit p2c]
+  [$gate findITerm A] connect $gate_input
   [$gate findITerm B] connect $select_net
   [$gate findITerm X] connect $previous
   place_near $gate $x $y
