@@ -31,6 +31,7 @@ include flow/scan.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/handoff.mk
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the globally placed database.

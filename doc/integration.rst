@@ -1,0 +1,313 @@
+Fowey-MCR integration notes
+===========================
+
+Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
+
+The design is **not signed off** (see Open items).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into ``build/fowey/handoff``. ``make handoff-check`` then reads them back as an integrator would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - layout
+     - ``fowey.gds``
+     - with seal ring and fill
+   * - abstract
+     - ``fowey.lef``
+     - macro ``fowey``, 63 signal pins on the bond pads' TopMetal2 and the supply pins ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+   * - timing models
+     - ``fowey_slow.lib``, ``fowey_typical.lib``, ``fowey_fast.lib``
+     - cell ``fowey`` in mode func, from the board constraints without their driving cell
+   * - netlists
+     - ``fowey.v``, ``fowey.pg.v``
+     - without and with supply connections
+   * - parasitics
+     - ``fowey_slow.spef``, ``fowey_typical.spef``, ``fowey_fast.spef``
+     - the kit's nominal extraction, with capacitance scaled by 1.12 at slow and 0.88 at fast through ``*C_UNIT``
+   * - constraints
+     - ``fowey_func.sdc``, ``fowey_shift.sdc``, ``fowey_mbist.sdc``
+     - the board, mode and crossing constraints of each mode, as sign-off reads them
+
+The models and parasitics use these corners of the kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core supply
+     - Pad supply
+     - Temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C (SRAMs -55 C)
+
+The read-back links ``fowey.v`` against the kit's cell, pad and SRAM libraries, reads the abstract and the three models, and reads each corner's parasitics. On the views of the routed design (run record "Routed design and its sign-off") it passes with no read warning and no partly annotated net. At every corner 72 drivers have no parasitics, and the check accepts them by kind:
+
+- 63 port nets, which join a pad to its bond pad by abutment and have no wire
+- 9 tie cell outputs that drive no load
+
+Note that the timing models list the four supply pins as plain inputs without timing, so an integrator's tool may report them as unconstrained inputs.
+
+Board clocking
+--------------
+
+Both clock pads, ``core_clk`` and ``link_clk``, are the first two pads at the west end of the south edge, next to the southwest corner, where the board's clock buffer is placed. ``spi_sclk`` is pad 6 of the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Setup uncertainty
+     - Source
+   * - ``core_clk``
+     - 140 MHz
+     - 0.2 ns
+     - any board oscillator
+   * - ``link_clk``
+     - 50 MHz
+     - 0.6 ns
+     - the board's system clock, shared with every neighbour and the processor chip
+   * - ``spi_sclk``
+     - 10 MHz
+     - 3 ns
+     - the host, during transfers only
+
+The three clocks are asynchronous to one another inside the chip, so the board may derive them from unrelated sources. The link clock is system-synchronous: every node launches and samples its links on the rising edge of its own copy of the board's ``link_clk``, and no clock travels with the data. Scan shift is the exception, in which one 20 MHz source drives all three clock pads (see Scan test).
+
+IO budgets and board load
+-------------------------
+
+The input and output delays are given in the interface note's Pins section and per pin in the pin table. They count from the clock edge at Fowey's pad and rest on these board assumptions:
+
+- A link input arrives at most 11 ns after the clock edge: a neighbour's 9 ns of clock-to-out plus 2 ns for the board trace and the clock skew between the two chips. The board must keep trace and skew within those 2 ns.
+- A link input stays valid at least 2 ns after the clock edge. The neighbour's minimum clock-to-out, less any clock skew that makes Fowey's edge late, must cover it.
+- Fowey's own link outputs must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad (specification, section Budgets), so a neighbour receives them within the same 11 ns.
+- The local port has 10 ns each way, and its inputs may change at the clock edge (0 ns of hold). SPI has 40 ns each way.
+
+Every output drives a 5 pF board load and every input is driven as if by a ``sg13g2_buf_4``. The outputs are ``sg13g2_IOPadOut16mA`` pads, which the kit rates to 2.1 pF at the slow corner, so the delay into 5 pF rests on extrapolation beyond the pad's table (specification, section Budgets).
+
+Supplies and power
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pads
+     - Where
+   * - ``VDD``, ``VSS`` (core)
+     - 4 each
+     - one pair on every edge
+   * - ``IOVDD``, ``IOVSS`` (pad ring)
+     - 2 each
+     - one pair on the east edge and one on the west edge
+
+The core pads feed a TopMetal1 and TopMetal2 ring round the core. The sign-off power check reads 41.0 mW in the power virus's window, in which every input is saturated with 72-bit packets that each walk a four-row bucket (run record "Routed design and its sign-off"). It does not split that figure between the core and pad supplies. At 1.25 times that power, the worst static drop is 3.24 mV on ``VDD`` and 2.69 mV on ``VSS`` against 24 mV (same record, ``make ir-report``).
+
+Power-up and resets
+-------------------
+
+At power-up:
+
+1. Hold ``rst_n`` low, ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low while the supplies come up.
+2. Start ``core_clk`` and ``link_clk``. Keep ``rst_n`` low for at least 16 link cycles (320 ns) with both clocks running, because the reset synchronizers and the link reset handshake need them.
+3. Raise ``rst_n``. Every register holds its reset value and ``CTRL.enable`` is 0, so no packet is routed yet. Each port handshakes with its partner and shows in ``STATUS.port_up`` a few link cycles later.
+4. Load the table and the bucket directory, then set ``CTRL.enable`` (next section).
+
+Each clock domain can also be reset alone. The interface note's Resets section lists what each reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Minimum
+     - Effect at the board
+   * - chip
+     - ``rst_n`` low
+     - 16 link cycles
+     - every port goes down and its partner holds no credits
+   * - router
+     - ``CTRL.router_reset`` (bit 1) written 1, then 0
+     - 1 us
+     - packets in the FIFOs and pipeline are lost and every partner sees reset tokens, while the table, directory and counters stay
+   * - link ``p``
+     - ``CTRL.link_reset`` bit ``2 + p`` (port 6 is the local port) written 1, then 0
+     - 1 us
+     - port ``p`` goes down, its partner cuts short and later resends a packet in progress, and copies for it follow the wait, detour and drop rules
+   * - SPI
+     - ``spi_cs_n`` high
+     - 200 ns between transfers
+     - the SPI bit counter, shift register and ``spi_miso`` are cleared
+
+A link partner must answer a reset token within 8 beats. Fowey answers in 3.
+
+Table load and status over SPI
+------------------------------
+
+SPI runs in mode 0 at 10 MHz, most significant bit first. A write is 40 clocks and a read 48, so with the 200 ns gap a write takes 4.2 us and a read 5.0 us. The register fields are in the interface note's Registers section. After ``rst_n`` the table is loaded as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Transfer
+     - Address
+     - Data
+   * - 1
+     - read ``ID``
+     - 0x00
+     - 0x464F5759 expected
+   * - 2
+     - write ``CTRL``
+     - 0x01
+     - ``enable`` 0, ``key_shift`` as chosen
+   * - 3
+     - write ``WAIT`` if the defaults do not suit
+     - 0x03
+     - ``wait1``, ``wait2``
+   * - 4
+     - for every entry: write ``STAGE_KEY``, ``STAGE_MASK``, ``STAGE_ROUTE``, then ``TABLE_WRITE``
+     - 0x08, 0x09, 0x0A, 0x0B
+     - key, mask, route word with valid and even parity, then row and slot
+   * - 5
+     - for every bucket in use: write ``BUCKET[b]``
+     - 0x40 + b
+     - base row and row count
+   * - 6
+     - write ``CTRL``
+     - 0x01
+     - ``enable`` 1, the same ``key_shift``
+   * - 7
+     - read ``STATUS`` until the ports in use are up
+     - 0x02
+     - ``port_up``, bits 20:14
+
+A full table of 1,536 entries and 64 buckets takes 6,208 writes, about 26 ms, computed from the transfer lengths above. Entries can also be changed while the router runs, because a walk sees an entry wholly before or wholly after its write. All six entries of a row must be written before a bucket points at the row.
+
+Drops and counters are read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Transfer
+     - Address
+   * - 1
+     - read ``DROP_INFO``, and if ``valid`` is 1, read ``DROP_PACKET[0]`` to ``DROP_PACKET[2]``
+     - 0x20, then 0x21 to 0x23
+   * - 2
+     - write ``DROP_INFO`` to capture the next drop
+     - 0x20
+   * - 3
+     - read ``DROP_COUNT[0]`` to ``DROP_COUNT[7]``, ``PACKET_COUNT`` and ``DIVERT_COUNT``
+     - 0x10 to 0x19
+   * - 4
+     - write ``COUNT_CLEAR`` to start a new interval
+     - 0x1F
+
+MBIST
+-----
+
+MBIST tests all 12 SRAMs at once over their BIST ports at the core clock, and is started and read over SPI. It leaves the table all zero and clears the bucket directory, so it is run before the table is loaded, or followed by a reload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Transfer
+     - Address
+     - Data
+   * - 1
+     - write ``CTRL``
+     - 0x01
+     - ``enable`` 0
+   * - 2
+     - write ``MBIST``
+     - 0x04
+     - 1
+   * - 3
+     - read ``STATUS`` until ``mbist_done`` (bit 0) is 1
+     - 0x02
+     -
+   * - 4
+     - check ``mbist_fail``: bit 2 + s for key SRAM s, bit 8 + s for route SRAM s
+     - 0x02
+     -
+   * - 5
+     - load the table and directory, then set ``enable``
+     -
+     -
+
+The run takes 5,380 core cycles, 38.4 us at 140 MHz, after the pipeline has drained. This is computed, not measured: March C- makes 10 accesses per word, the checkerboard pass adds a write of zero to every word in its last element, so the two passes make 21 accesses on each of the 256 words, one a cycle in ``fowey_mbist``, plus four cycles to start, enter and leave the BIST ports. The bench's ``mbist`` run checks the result but does not time it. With reads of ``STATUS`` every 5 us, the answer comes within about eight reads. MBIST passes on the routed netlist (sign-off gatesim), and ``make mbist-fault`` shows that a stuck bit in route SRAM 3 sets ``mbist_fail`` bit 11 alone (run record "Routed design and its sign-off").
+
+Scan test
+---------
+
+The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, and no chain mixes clock domains: seven chains are on ``core_clk``, four on ``link_clk`` and one (chain 9) on ``spi_sclk``. The pin table gives every chain's length, 766 to 785 flops and 84 on chain 9. To shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``rst_n``
+     - 1
+   * - ``core_clk``, ``link_clk``, ``spi_sclk``
+     - one 20 MHz source
+   * - ``linkN_rx_data[b]``, ``linkN_tx_data[b]``
+     - chain 2N + b in and out, with the link board timing
+   * - other pins
+     - not used
+
+A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode every reset synchronizer passes ``rst_n`` straight through and every clock gate is enabled by ``scan_en``. The tester pulses ``rst_n`` only in capture, which is timed as in mode func.
+
+``make scan-shift`` shifts a pattern through all 12 chains of the routed netlist in 1,622 cycles and passes (run record "Routed design and its sign-off"). No capture patterns have been generated, so fault coverage is not known. The routed design misses hold in shift by 0.157 ns on 5 core chain heads, because the delay cells for them come with the ECO stage, which does not yet run through. Until then a tester must hold chain inputs longer than the 2 ns that the constraints give.
+
+Open items
+----------
+
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. On the routed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Effect for integration
+   * - setup
+     - -3.055 ns at slow in func and mbist, on the table read-back to the register block
+     - the core clock is not yet met at 140 MHz in the slow corner
+   * - hold
+     - -0.127 ns at fast on 16 scan inputs, -0.055 ns at typical on 2 SRAM address pins, -0.157 ns in shift on 5 chain heads
+     - hold is not yet met at every corner and mode
+   * - slew and capacitance
+     - 226 pins over their slew limit at slow, 43 over 300 fF
+     - repaired by the ECO stage once it runs through
+   * - core clock tree
+     - insertion 3.707 ns against 3.5 ns, skew 0.836 ns against 0.6 ns
+     - internal only, the IO budgets count from the pad
+   * - DRC
+     - Metal2 coverage under 25% in three windows over the SRAM block
+     - the GDS is not yet clean for tapeout
+
+Since that route, the table read-back has gained a register in the RTL, so these figures will change with the next route. The views, the pin table and the figures above are those of the routed design. The read-back check and the pin table have not been run on a newer database.
