@@ -521,6 +521,26 @@ foreach inst [$block getInsts] {
 }
 puts "test enables: $checked, $rewired of them joined to scan_en here"
 
+# UNUSED TIE CELLS
+# Stitching takes scan inputs off the tie cells that held them, and a tie cell left without a load is removed.
+set unused_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr unused_ties
+}
+puts "unused tie cells removed: $unused_ties"
+
 # REPAIR AND LEGALIZATION
 # The new scan nets add one load to each flop output and the transmit muxes load test_mode, so fanout, slew and
 # capacitance are repaired again before the new cells are legalized.
