@@ -46,3 +46,10 @@ IR_FOLDER ?= build/signoff/fowey/ir
 .PHONY: ir-report
 ir-report:
 	python3 scripts/ir_report.py --ir $(IR_FOLDER) --out $(CHECKS_BUILD)/ir
+
+# CELLS ADDED AFTER SYNTHESIS
+# Cells of a placed or routed database that the synthesized netlist does not hold, by kind and cause.
+.PHONY: cell-report
+cell-report:
+	@ODB=$(CHECKS_ODB) NETLIST=$(CHECKS_NETLIST) $(CHECKS_OPENROAD) scripts/cell_growth.py 2>&1 | \
+	  grep -v "^OpenROAD\|^Features\|^This program\|^Components"; test $${PIPESTATUS[0]} -eq 0
