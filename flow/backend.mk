@@ -37,18 +37,21 @@ route: $(FOWEY_BUILD)/8_route.odb
 
 # REPAIR ON EXTRACTED PARASITICS
 # Slew, capacitance, setup and hold on the routed wires, as an ECO: new and resized cells move, and only their nets
-# are routed again. Not yet in the chain to the final database: its detailed route stops on wires that it kept
-# (DRT-1010, record "Routed design and its sign-off").
+# are routed again. The routed database is extracted in a session of its own, since the router cannot read back the
+# wires that extraction rewrites.
 $(FOWEY_BUILD)/hash/eco.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/eco.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
-$(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/hash/eco.sha
-	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log flow/eco.tcl
+$(FOWEY_BUILD)/9_eco_input_slow.spef: $(FOWEY_BUILD)/hash/eco.sha
+	$(FOWEY_ENV) ECO_STEP=extract $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco_extract.log flow/eco.tcl
+
+$(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/9_eco_input_slow.spef
+	$(FOWEY_ENV) ECO_STEP=repair $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log flow/eco.tcl
 
 eco: $(FOWEY_BUILD)/9_eco.odb
 
 # FINAL DATABASE, DEF AND NETLIST
-$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha

@@ -1,6 +1,39 @@
 source flow/setup.tcl
 source flow/stage.tcl
 set ::clock_tree_built 1
+set step $::env(ECO_STEP)
+
+# EXTRACTION
+# Extraction rewrites the routed wires in the database, and the router then reads some of them back as diagonal
+# segments and stops (DRT-1010, runs/eco_route.rst). The routed database is therefore extracted in a session of its
+# own, and the repair session reads only the parasitic files. The kit's rules are nominal, which serves typical;
+# capacitance is scaled by 1.12 at slow and 0.88 at fast, as sign-off does.
+proc write_extracted {name} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::build/${name}_typ.spef
+  set stream [open $::build/${name}_typ.spef]
+  set text [read $stream]
+  close $stream
+  foreach corner {slow fast} scale {1.12 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "no *C_UNIT 1 PF line in $::build/${name}_typ.spef"
+    }
+    set stream [open $::build/${name}_$corner.spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+  }
+}
+
+if {$step eq "extract"} {
+  read_db $build/8_route.odb
+  write_extracted 9_eco_input
+  exit
+}
+if {$step ne "repair"} {
+  error "ECO_STEP is extract or repair, not $step"
+}
+
 load_stage 8_route.odb
 set_propagated_clock [all_clocks]
 set_thread_count 8
@@ -28,35 +61,12 @@ proc legalize_only {free} {
 remove_fillers
 
 # PARASITICS
-# The kit's extraction rules are nominal. Capacitance is scaled by 1.12 at slow and 0.88 at fast, the spread of the
-# kit's other rule sets, as sign-off does.
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $::build/${name}_nominal.spef
-  set stream [open $::build/${name}_nominal.spef]
-  set text [read $stream]
-  close $stream
-  foreach corner {slow fast} scale {1.12 0.88} {
-    set stream [open $::build/${name}_$corner.spef w]
-    puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $stream
-  }
-  read_scaled $name
-}
-
-proc read_scaled {name} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/${name}_$corner.spef
-  }
-}
-
-# Nets that repair changes are estimated from placement. The platform's wire capacitance reads a long net 1.26 times
-# low against extraction on the first routed design (19 nets over 80 fF), and the slow corner adds 1.12, so its
-# 0.173 fF/um is raised by 1.4 for those estimates. Every other net keeps its extracted parasitics.
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.4 * 1.73072E-04}]
+# Nets that repair changes are estimated from placement with the calibrated wire model; every other net keeps its
+# extracted parasitics.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 nominal
-read_extracted 9_eco_input
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $build/9_eco_input_$corner.spef
+}
 stage_report eco_input
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_input_electrical.rpt
 
@@ -79,38 +89,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# SCAN-IN HOLD
-# The flow times func alone. In shift a receive pad's data changes 2 ns after its clock edge, and a core-domain chain
-# head clocks about 3.7 ns after it at slow, a hold miss of 0.3 ns on global-route parasitics. A delay cell in front
-# of each core chain's head gate covers it, with the shift period of 50 ns to spare for setup.
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set stream [open $build/scan_chains.txt]
-gets $stream
-while {[gets $stream line] >= 0} {
-  lassign [split $line \t] chain domain head
-  if {$domain ne "core_clk"} continue
-  regexp {link(\d)_rx_data\[(\d)\]} $head -> link bit
-  set gate [$block findInst scan_in_gate_link${link}_$bit]
-  set input [$gate findITerm A]
-  set pad_net [$input getNet]
-  set delay [odb::dbInst_create $block $delay_master scan_in_delay_link${link}_$bit]
-  set net [odb::dbNet_create $block scan_in_delayed_link${link}_$bit]
-  $input disconnect
-  [$delay findITerm A] connect $pad_net
-  [$delay findITerm X] connect $net
-  $input connect $net
-  $delay setLocation {*}[$gate getLocation]
-  $delay setPlacementStatus PLACED
-  puts "scan-in delay on chain $chain ($head)"
-}
-close $stream
-
-# The estimator loses track of nets edited outside the resizer, so every net is estimated again and the extracted
-# parasitics read over the estimate.
-estimate_parasitics -placement
-read_scaled 9_eco_input
-
 # REPAIR
 # Slew, capacitance and fanout first, then setup at slow and hold at both corners, on extracted parasitics. Pin
 # swaps are left out: they keep the cell and its place, and would leave wires on the wrong pins.
@@ -179,7 +157,11 @@ lassign [routed_detailed eco] violations antennas
 global_connect
 
 # RESULT
-read_extracted 9_eco
+# The database is written before extraction, which rewrites the wires.
+write_db $build/9_eco.odb
+write_extracted 9_eco
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $build/9_eco_$corner.spef
+}
 stage_report eco "violations $violations antennas $antennas changed $changed_cells"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
-write_db $build/9_eco.odb

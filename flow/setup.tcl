@@ -49,8 +49,9 @@ proc read_flow_sdc {} {
   # tail. Those are shift paths, timed in mode shift at 50 ns, not against the functional link budget.
   if {[llength [get_cells -quiet scan_out_mux_*]]} {
     set_false_path -from [get_ports {link*_rx_data*}] -to [get_pins */SCD]
-    # As above: the test input and select of the scan-out muxes carry shift paths only.
-    set_false_path -through [get_pins {scan_out_mux_*/A1 scan_out_mux_*/S}]
+    # As above: the test input and select of the scan-out muxes, and test_mode at the chain heads' gates, carry shift
+    # paths only. test_mode is held in every mode.
+    set_false_path -through [get_pins {scan_out_mux_*/A1 scan_out_mux_*/S scan_in_gate_*/B}]
   }
 }
 
