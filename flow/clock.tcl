@@ -121,7 +121,7 @@ proc regions_of {root_net regions} {
 # A trunk is a list of points, each {name parent corners x y}. The path from the parent through the corners gets
 # sg13g2_buf_16 repeaters at most trunk_spacing apart, the last one at the point itself.
 set trunk_master [$db findMaster sg13g2_buf_16]
-set trunk_spacing 850.0
+set trunk_spacing 1050.0
 
 proc add_buffer {name input_net x y} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
@@ -192,6 +192,33 @@ proc move_sinks {clock regions nets} {
     puts [format "%s tap %-8s %4d sinks, median %.0f %.0f" $clock $region [llength [lindex $found 2]] {*}[lrange $found 0 1]]
   }
 }
+
+# CLOCK GATES
+# Placement leaves a gate near its enable logic, up to a millimetre from its registers: a slot's DOUT gate sat in the
+# east band with its registers in a channel, and 0.45 ns of leaf wire followed it. Each gate moves to the median of
+# its loads, so that the long wire is its enable, which timing repair sees, and the gate joins its registers' tap.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *gcp* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {[median $xs] - [[$inst getMaster] getWidth] / 2.0 / $dbu}]
+  set y [expr {[median $ys] - [[$inst getMaster] getHeight] / 2.0 / $dbu}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "clock gates moved to their loads: $moved_gates"
+detailed_placement
 
 # CORE CLOCK TRUNK
 # Up the west band from a root in the southwest corner, into the middle channel and through it to the east band.
@@ -276,7 +303,7 @@ proc leaf_master {group {from {}}} {
     lassign [centre_of_items $group] x y
     set wire [expr {$wire + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
   }
-  set load [expr {1.5 * $wire * 0.15 + 5.0 * [llength $group]}]
+  set load [expr {1.5 * $wire * 0.2 + 5.0 * [llength $group]}]
   foreach {master limit} {sg13g2_buf_4 40.0 sg13g2_buf_8 100.0} {
     if {$load < $limit} {
       return $master
@@ -343,18 +370,23 @@ proc by_region {items} {
   return $found
 }
 
+# Each region's subtree ends in its share of the driver's fanout, so that a split by region adds no level where the
+# regions' top buffers fit under the driver together.
 proc build_registers {registers limit} {
   set by_region [by_region $registers]
   if {[dict size $by_region] <= 1} {
     return [build_levels $registers $limit]
   }
+  set share [expr {max(1, $limit / [dict size $by_region])}]
   set top {}
   dict for {region items} $by_region {
-    set subtree [build_levels $items 1]
-    if {[llength $items] == 1} {
-      set inst [add_leaf [leaf_master $subtree] {*}[lrange [lindex $subtree 0] 0 1]]
+    set subtree [build_levels $items $share]
+    # A region small enough to need no level gets one anyway, so its registers sit as deep as the others'.
+    if {$subtree eq $items} {
+      set centre [centre_of_items $subtree]
+      set inst [add_leaf [leaf_master $subtree] {*}$centre]
       join_items $subtree [[$inst findITerm X] getNet]
-      set subtree [list [list {*}[lrange [lindex $subtree 0] 0 1] [$inst findITerm A]]]
+      set subtree [list [list {*}$centre [$inst findITerm A]]]
     }
     lappend top {*}$subtree
   }
