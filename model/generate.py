@@ -10,6 +10,9 @@ COMMAND = "python3 -m model.generate"
 SHIFT = 8
 ENTRY_MASK = 0xFFFFFF00
 WAIT_LONG = 0xFFFFFFFF
+SLOW_CLOCK = 100
+LOCAL_GAP = 3
+MBIST_CUT_NS = 2390
 
 
 def key(ident, bucket, tag=0):
@@ -99,6 +102,26 @@ def traffic():
         script.send(rt.LOCAL, bits, length, flags=sc.LATENCY)
         script.quiet(limit_us=50)
     script.action(sc.LATENCY_REPORT)
+
+    # the same packets counted in core cycles, with the core clock slowed
+    slow = random.Random(13)
+    script.action(sc.CORE_CLOCK, d=SLOW_CLOCK)
+    for number, port in enumerate((1, 4)):
+        for rows in range(5):
+            tag_slow = 0xE0 + number * 8 + rows
+            if rows == 0:
+                bits, length = random_packet(slow, 0x305, 4, tag_slow, long=False)
+                script.send(port, bits, length, flags=sc.CYCLES | sc.REFERENCE, gap=number * 7)
+            else:
+                bits, length = random_packet(slow, 0x100 + (rows - 1) * 6 + 5, 1, tag_slow)
+                script.send(port, bits, length, flags=sc.CYCLES, gap=number * 7)
+            script.quiet(limit_us=100)
+    for rows in range(1, 5):
+        bits, length = random_packet(slow, 0x100 + (rows - 1) * 6, 1, 0xF0 + rows)
+        script.send(rt.LOCAL, bits, length, flags=sc.CYCLES)
+        script.quiet(limit_us=100)
+    script.action(sc.CORE_CLOCK, d=1)
+    script.action(sc.CYCLE_REPORT)
 
     # mixed traffic on every port
     for index, (ident, bucket, _) in enumerate(targets):
@@ -484,22 +507,26 @@ def reset_link():
     generator = random.Random(6)
     script = start("reset_link", wait=300 | (300 << 16))
     reset_table(script)
-    # local packets to no destination are dropped at once, so the local partner never waits for credit
-    load_row(script, 91, 16, [(0x810, rt.route_word(0, 0))] + [None] * 5)
+    # Local packets go back to the local cores, spaced so that the local output keeps up with them. The local
+    # partner is then seldom short of credit, and the packet that the token cuts short is followed to delivery.
+    load_row(script, 91, 16, [(0x810, rt.route_word(0, 0x0F0F))] + [None] * 5)
     script.bucket(16, 91, 1)
     script.clear_counters()
-    script.action(sc.ALLOW, b=0x42, c=3)
     script.action(sc.JUNK, b=6, d=5, note="frames before every acknowledge")
     for port, first, count in ((1, 0x00, 24), (6, 0x60, 60)):
         others = [other for other in range(rt.PORTS) if other != port]
+        if port != rt.LOCAL:
+            script.action(sc.ALLOW, b=1 << port, c=3)
         tag = reset_traffic(script, generator, 20, ports=others, tag=first, gap=80)
         for number in range(count):
             tag = (tag + 1) & 0xFF
             if port == rt.LOCAL:
                 bits, length = random_packet(generator, 0x810, 16, tag, long=True)
+                script.send(port, bits, length, gap=LOCAL_GAP)
             else:
                 bits, length = random_packet(generator, 0x800 + generator.randrange(6), 11, tag, long=True)
-            script.send(port, bits, length)
+                script.send(port, bits, length)
+        script.action(sc.ALLOW, b=0, c=0)
         script.action(sc.WAIT_NS, d=5000)
         script.action(sc.LINK_RESET_ON, b=port)
         script.action(sc.LINK_RESET_OFF, b=port)
@@ -507,7 +534,6 @@ def reset_link():
         script.quiet()
         script.action(sc.EXPECT_CUTS, b=1 << port, d=1)
     script.action(sc.JUNK, b=6, c=3, d=0)
-    script.action(sc.ALLOW, b=0, c=0)
 
     # every other link alone, with traffic in both directions; on link 5 the partner is down across the
     # router's release, so its first token reaches a router end that waits for an acknowledge
@@ -592,6 +618,10 @@ def mbist():
         script.read(rt.BUCKET + index)
     script.write(rt.MBIST, 1)
     script.read(rt.STATUS, value=0x2, mask=0x3, note="busy")
+    # MBIST reads and writes every cycle, so one of its accesses falls in the first cycle after this router reset
+    script.action(sc.ROUTER_RESET_ON)
+    script.action(sc.ROUTER_RESET_OFF)
+    script.read(rt.STATUS, value=0x2, mask=0x3, note="still busy after the router reset")
     script.poll(rt.STATUS, 0x1, 0x3FFF, 400, zero=0x3FFC)
     script.read(rt.STATUS, mask=0x3FFF, note="done, no fail bit")
     for index in range(64):
@@ -613,6 +643,23 @@ def mbist():
     script.read(rt.STATUS, value=0x2, mask=0x3, note="busy, done cleared")
     script.poll(rt.STATUS, 0x1, 0x3FFF, 400, zero=0x3FFC)
     script.read(rt.STATUS, mask=0x3FFF)
+
+    # A run cut short by rst_n between rows 34 and 36 of its first ones pass. Row 34 then holds ones and row 36
+    # zeros, and a slot whose BIST address is wrong by a low bit holds another pattern in at least one of them.
+    script.write(rt.MBIST, 1, note="third start")
+    script.action(sc.CHIP_RESET, d=MBIST_CUT_NS)
+    script.model.reset()
+    script.read(rt.STATUS, value=0, mask=0x3, note="stopped by rst_n")
+    script.action(sc.SLOTS_ALIKE, b=34, c=1)
+    script.action(sc.SLOTS_ALIKE, b=36, c=2)
+
+    # The start is the last request before rst_n, and a request kept across rst_n would start MBIST again. One
+    # more read turns the request toggle to its other value for a second cut, so either value is seen.
+    script.read(rt.ID)
+    script.write(rt.MBIST, 1, note="fourth start")
+    script.action(sc.CHIP_RESET, d=MBIST_CUT_NS)
+    script.model.reset()
+    script.read(rt.STATUS, value=0, mask=0x3, note="stopped by rst_n")
     return script
 
 
