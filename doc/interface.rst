@@ -523,7 +523,7 @@ Resets
      - the SPI bit counter, shift register and ``spi_miso``, and nothing else; ``rst_n`` does not clear them, so ``spi_cs_n`` is high during ``rst_n``
      - when ``spi_cs_n`` falls
 
-A FIFO is emptied when either of its sides is reset. A reset of one side alone first stops the other side, through a synchronizer, and the FIFO is emptied once both sides have stopped, so no running logic sees a pointer change under it. The FIFO is read, written or granted credits only once both sides are out of reset again. Software must hold ``router_reset`` and ``link_reset`` for at least 1 us. A register access is possible in the first core cycle after the router reset ends. A port is usable once ``STATUS.port_up`` shows it, a few link cycles after its handshake.
+A FIFO is emptied when either of its sides is reset. A reset of one side alone first stops the other side, through a synchronizer, and the FIFO is emptied once both sides have stopped, so no running logic sees a pointer change under it. The FIFO is read, written or granted credits only once both sides are out of reset again. Software must hold ``router_reset`` and ``link_reset`` for at least 1 us. The register block is not reset by ``router_reset``, so a register access is served in any cycle after the router reset ends. No request can reach the core in the very first of them from the pins, since the write that clears the bit is itself the last request. A port is usable once ``STATUS.port_up`` shows it, a few link cycles after its handshake.
 
 Test modes
 ----------
