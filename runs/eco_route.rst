@@ -33,3 +33,26 @@ Fix
 ---
 
 ``flow/eco.tcl`` now runs in two sessions. ``ECO_STEP=extract`` reads the routed database, extracts it and writes the parasitics of the three corners. ``ECO_STEP=repair`` reads the routed database afresh with those files, repairs, routes the changed nets and writes ``9_eco.odb`` before it extracts the result for its report. The ECO is back in the chain: ``flow/finish.tcl`` starts from ``9_eco.odb``. The scan-in delay cells that the ECO used to add are now placed by the scan stage.
+
+Result
+------
+
+The two-session ECO (``make eco FOWEY_BUILD=build/ecotest2`` on a copy of the same routed database, this commit's flow) ran through. It changed 1,120 cells and routed 4,106 nets again. The router's passes ended with 0 violations, and two antenna rounds took 15 antenna violations to 1 and then 0. The whole stage took 39 minutes on eight threads, most of it in the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, slow and fast
+     - Before the ECO
+     - After the ECO
+   * - setup WNS / TNS (endpoints)
+     - -3.135 ns / -253.7 ns (413)
+     - -2.386 ns / -130.6 ns (195)
+   * - hold WNS
+     - -0.158 ns
+     - +0.009 ns
+   * - slew, capacitance and fanout violations
+     - 364
+     - 222
+
+Setup repair there only sizes and clones, and the worst paths of that design, the table read-back, need the register that the RTL now has. The remaining slew and capacitance misses are long nets that sizing alone cannot drive. Those are now repaired after global routing, on the calibrated wire model (record "Wire capacitance against extraction").
