@@ -779,8 +779,25 @@ def framing():
     return script
 
 
+# MBIST ON A FAULTY SRAM
+# For the extra bench, which puts a model with data bit 31 stuck at 0 in place of route SRAM 3.
+def mbist_fault():
+    generator = random.Random(13)
+    script = start("mbist_fault")
+    reset_table(script)
+    reset_traffic(script, generator, 2)
+    script.quiet()
+    script.write(rt.CTRL, SHIFT << 9)
+    script.write(rt.MBIST, 1)
+    script.read(rt.STATUS, value=0x2, mask=0x3, note="busy")
+    script.poll(rt.STATUS, 0x801, 0x3FFF, 400, zero=0x37FC)
+    script.read(rt.STATUS, value=0x801, mask=0x3FFF, note="done, route SRAM 3 failed alone")
+    script.tally()
+    return script
+
+
 RUNS = [traffic, emergency, drops, spi, reset_core, reset_link, reset_spi_chip, mbist,
-        walk_rate, workload, link_rate, framing]
+        walk_rate, workload, link_rate, framing, mbist_fault]
 
 
 def main():

@@ -109,3 +109,11 @@ reason = "the SPI request's fields are held from before its toggle until the syn
 scheme = "qualified"
 from = ["u_core.u_registers.spi_read_data"]
 reason = "read data is held from before the acknowledge toggle and taken only once the synchronized acknowledge matches the request"
+
+# MBIST ON A FAULTY SRAM
+# Route SRAM 3 has data bit 31 stuck at 0, and the run expects mbist_fail bit 11 alone.
+[[extra_bench]]
+top = "fowey_tb"
+files = ["tb/fowey_tb.sv", "tests/cases/sram_route_stuck_bit.v"]
+inc = ["tb"]
+plusargs = ["+test=mbist_fault"]
