@@ -103,3 +103,8 @@ What follows
 - Balance the clock leaves again on routed parasitics: the tree read 3.105 ns and 0.216 ns on placement parasitics and 3.707 ns and 0.836 ns routed.
 - Metal2 coverage over the SRAM block, and the ring offset of 7 um that keeps TopMetal2 straps clear of the ring on any core size.
 - ``make signoff`` from a clean checkout has not been run in one piece this session; each of its steps was run as above.
+
+DRC run time
+------------
+
+The extra-rule part that had not ended was the first of six (``drc/extra0.drc``, flat, one thread). Run again alone from the command line that sign-off recorded for it, on the same checked GDS, it ended after 6,243 s (104 minutes) with no marker. The configuration's ``patience`` is raised from 4 to 8 so that the drc check can end within its time-out; a check that times out has failed.

@@ -1,6 +1,8 @@
 include = "signoff/fowey.limits.toml"
 design = "design.json"
-patience = 4
+# The drc check's slowest part, the first of the kit's extra-rule decks, took 104 minutes alone on one core on the
+# routed design (runs/routed_design.rst), so every tool gets eight times its default time.
+patience = 8
 
 # Another build folder or a stage other than the final one serves trial runs while the back end is built.
 [vars]
