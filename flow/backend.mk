@@ -26,12 +26,21 @@ $(FOWEY_BUILD)/hash/grt.sha: $(FOWEY_BUILD)/6_cts.odb $(FOWEY_BACKEND_TCL) flow/
 $(FOWEY_BUILD)/7_grt.odb: $(FOWEY_BUILD)/hash/grt.sha
 	$(FOWEY_ENV) STAGE_INPUT=6_cts.odb ROUTE_STEP=global $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt.log flow/route.tcl
 
+# REPAIR ON GLOBAL ROUTES
+# Electrical repair in rounds on the nets' global routes, then setup, hold and antennas once more.
+$(FOWEY_BUILD)/hash/grt_repair.sha: $(FOWEY_BUILD)/7_grt.odb $(FOWEY_BACKEND_TCL) flow/grt_repair.tcl $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/7_grt_repair.odb: $(FOWEY_BUILD)/hash/grt_repair.sha
+	$(FOWEY_ENV) STAGE_INPUT=7_grt.odb $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt_repair.log flow/grt_repair.tcl
+
 # DETAILED ROUTE
-$(FOWEY_BUILD)/hash/route.sha: $(FOWEY_BUILD)/7_grt.odb $(FOWEY_BACKEND_TCL) flow/route.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/route.sha: $(FOWEY_BUILD)/7_grt_repair.odb $(FOWEY_BACKEND_TCL) flow/route.tcl $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/8_route.odb: $(FOWEY_BUILD)/hash/route.sha
-	$(FOWEY_ENV) STAGE_INPUT=7_grt.odb ROUTE_STEP=detailed $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/8_route.log flow/route.tcl
+	$(FOWEY_ENV) STAGE_INPUT=7_grt_repair.odb ROUTE_STEP=detailed $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/8_route.log \
+	  flow/route.tcl
 
 route: $(FOWEY_BUILD)/8_route.odb
 

@@ -1,0 +1,29 @@
+Global route repair
+===================
+
+The first global route with the calibrated wire model (record "Wire capacitance against extraction") and the clock tree of record "Core clock insertion and skew" showed the loads that sign-off had seen before, this time ahead of the detailed route:
+
+.. code-block:: text
+
+   grt_initial setup WNS  -3.964 TNS  -367.132 (559) hold WNS  -0.245 TNS    -4.589 (87) cells 51255
+   grt         setup WNS  -5.163 TNS  -124.572 (378) hold WNS   0.005 TNS     0.000 (0) cells 52535 overflow 0 antennas 0
+
+The stage's repair took setup to -0.467 ns (100 endpoints) and hold to +0.05 ns on its own estimate, but after its incremental route 284 pins were over their slew, capacitance or fanout limits at slow, 194 of them SRAM inputs, and the worst path read -5.163 ns:
+
+.. code-block:: text
+
+     7    0.704    0.626    0.639    5.268 ^ place25701/X (sg13g2_buf_4)
+                   7.990    3.160    8.428 ^ u_core.u_walk.slot[2].u_route.u_macro/A_DIN[14] (RM_IHPSG13_1P_256x32_c2_bm_bist)
+
+Cause
+-----
+
+Between ``global_route -start_incremental`` and ``-end_incremental`` the resizer estimates the nets that it changes on Steiner trees. The staging registers' write data and the SRAM address and BIST buses reach SRAM pins in all three channels, and their routes detour round the SRAM strips, so a buffer placed for a straight wire ends up driving two to three times its estimate once the incremental route has run.
+
+Fix
+---
+
+``flow/grt_repair.tcl`` is a stage of its own after the global route (``7_grt_repair.odb``), so that its inputs and run time show apart. It repairs slew, capacitance and fanout in rounds, each on the routes that the last incremental route gave, until none is left or a round gains nothing, and then repairs setup and hold once more. The output pads' outside pins, which carry the 5 pF board load, are not counted. Two things tried in this stage were taken out again:
+
+- a full global route after the repair, since its incremental route left a few cells congested (GRT-0115): it took 80 congestion iterations, 35 minutes, and still left 2 overflowed edges;
+- antenna repair after that route: each of its passes reran the 80 congestion iterations, and the first two passes (261 violations, then 72) took over half an hour. Antennas on the repaired nets are left to the detailed route's antenna rounds.
