@@ -27,3 +27,13 @@ Fix
 
 - a full global route after the repair, since its incremental route left a few cells congested (GRT-0115): it took 80 congestion iterations, 35 minutes, and still left 2 overflowed edges;
 - antenna repair after that route: each of its passes reran the 80 congestion iterations, and the first two passes (261 violations, then 72) took over half an hour. Antennas on the repaired nets are left to the detailed route's antenna rounds.
+
+Result
+------
+
+.. code-block:: text
+
+   grt_electrical setup WNS  -1.847 TNS   -76.004 (333) hold WNS   0.005 TNS     0.000 (0) cells 52709 violations 9
+   grt_repair     setup WNS  -0.928 TNS   -14.030 (52) hold WNS   0.050 TNS     0.000 (0) cells 52757 antennas 14 electrical 9
+
+The electrical rounds took the 228 pins over their limits (284 with the pads' board load counted) to 8 in one round; the next found 9 and ended the loop. The setup repair took -1.847 ns to -0.928 ns (52 endpoints) and hold stayed met at every corner. The stage took 7 minutes. Its incremental route warned of congestion (GRT-0115) without a count; the detailed route followed from this database.
