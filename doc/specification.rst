@@ -204,7 +204,7 @@ The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a s
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script: large buffers about every 0.8 to 1 mm on Metal4 and Metal5 from the pad to tap points, ``core_clk`` to the middle channel and the four bands around the block, ``link_clk`` to the four edges. The tree builder builds only the leaf levels under each tap, with a fanout of at most 8. The ``core_clk`` budget is 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns against the 3.5 ns limit, with skew within 0.6 ns.
+The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script: large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points, ``core_clk`` to the three channels and the bands around the block, ``link_clk`` to the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. Each clock gate is placed at the median of its registers, so its branch is short and the long wire, if any, carries its enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns.
 
 Power grid
 ~~~~~~~~~~
