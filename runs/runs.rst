@@ -204,3 +204,48 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - 0 router, 3 DRC (M2Fil.h)
      - 55.9%
      - Routed design and its sign-off
+   * - eco 4
+     - repair of route B on extracted parasitics, extraction in its own session; routed through
+     - -2.386 (extracted)
+     - -130.6
+     - +0.009 (fast)
+     - not run
+     - 0 router, 0 antenna
+     - not measured
+     - ECO detailed route and DRT-1010
+   * - cts 4
+     - tree of the registered read-back RTL on the calibrated wire model
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - Core clock insertion and skew (insertion 3.406 ns, skew 0.200 ns)
+   * - cts 5
+     - as cts 4, gates at their loads, one depth a region, trunk repeaters up to 1,050 um
+     - -0.371
+     - -0.7
+     - +0.050 (fast)
+     - not run
+     - not run
+     - not measured
+     - Core clock insertion and skew (insertion 2.985 ns, skew 0.225 ns)
+   * - grt 6
+     - global route of cts 5, calibrated wire model
+     - -5.163
+     - -124.6
+     - +0.005 (fast)
+     - 0
+     - not run
+     - not measured
+     - Global route repair
+   * - grt repair 1
+     - electrical rounds, setup and hold on grt 6's global routes
+     - -0.928
+     - -14.0
+     - +0.050 (fast)
+     - congestion warned, not counted
+     - not run
+     - not measured
+     - Global route repair
