@@ -99,6 +99,59 @@ pitch = pya.DBox(0, 0, 5.6, 5.6).to_itype(layout.dbu)
 top.fill_region(free, tile.cell_index(), pitch, pya.Point(0, 0))
 print("fill tiles: %d" % sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index()))
 
+# METAL2 FILL
+# The kit's metal fill puts its squares on one fixed grid, and few of them fit between the short Metal2 stubs of the
+# logic channels, and the windows over the SRAM block fall under the 25% of M2Fil.h. Squares of 3.5 um at the kit's
+# 5 um pitch go first here, then 1 x 5 um bars both ways and 1 um squares at the minimum spacing of 0.42 um, each size
+# aligned to the edges of the area left to it. The kit's fill then adds its own pattern around them.
+# Each footprint reaches half the spacing beyond its shape, so the spacings to Metal2 and TRANS shrink by that half.
+half_space = int(round(0.21 / layout.dbu))
+keepout = pya.Region()
+for layer, datatype, distance in [(26, 0, 1.0), (10, 23, 0.0), (10, 24, 0.0), (160, 0, 0.0)]:
+    index = layout.find_layer(layer, datatype)
+    if index is not None:
+        keepout += pya.Region(top.begin_shapes_rec(index)).sized(max(int(round(distance / layout.dbu)) - half_space, 0))
+
+# The rules allow fill inside the SRAMs, but only small pieces of their periphery have room, so the macros are kept as
+# the kit delivers them.
+for instance in top.each_inst():
+    if instance.cell.name in srams:
+        keepout.insert(instance.bbox())
+
+# Tiles are cut 5 nm short at every edge so that they stay apart. The fill then works on small polygons, which is far
+# faster than on one the size of the chip, and every edge stays on the 5 nm grid that the fill aligns to.
+processor = pya.TilingProcessor()
+processor.dbu = layout.dbu
+processor.threads = 4
+processor.tile_size(250.0, 250.0)
+processor.tile_origin(0.0, 0.0)
+processor.tile_border(1.0, 1.0)
+processor.input("metal2", layout, top.cell_index(), layout.layer(10, 0))
+processor.input("keepout", keepout)
+processor.var("inside", inside)
+processor.var("space", int(round(0.42 / layout.dbu)) - half_space)
+processor.var("cut", int(round(0.005 / layout.dbu)))
+free = pya.Region()
+processor.output("free", free)
+processor.queue("_output(free, (_tile.sized(-cut) & inside) - metal2.sized(space) - keepout)")
+processor.execute("Metal2 fill area")
+
+# Free polygons that take no shape of one size are passed on to the next size too, as fill_region drops them otherwise.
+metal2_fill = layout.layer(10, 22)
+metal2_shapes = 0
+for width, height, space in [(3.5, 3.5, 1.5), (1.0, 5.0, 0.42), (5.0, 1.0, 0.42), (1.0, 1.0, 0.42)]:
+    shape = pya.DBox(0, 0, width, height).to_itype(layout.dbu)
+    cell = layout.create_cell("fowey_fill_metal2_%dx%d" % (shape.width(), shape.height()))
+    cell.shapes(metal2_fill).insert(shape)
+    row_step = pya.Vector(int(round((width + space) / layout.dbu)), 0)
+    column_step = pya.Vector(0, int(round((height + space) / layout.dbu)))
+    remaining = pya.Region()
+    top.fill_region(free, cell.cell_index(), shape.enlarged(half_space, half_space), row_step, column_step, None,
+                    remaining, pya.Vector(0, 0), remaining, pya.Box())
+    free = remaining
+    metal2_shapes += sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+print("Metal2 fill shapes: %d" % metal2_shapes)
+
 if errors:
     for error in errors:
         print("ERROR: " + error)
