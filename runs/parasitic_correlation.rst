@@ -92,3 +92,30 @@ The same nets estimated with the new figures, on the same global-route database:
      - 0.96
 
 The global-route estimate, which the repair after global routing uses, now matches extraction within 4% on every net over 200 um. Short nets read high there (global routing takes them to the grid cells' centres), which costs some sizing but hides no miss. Placement still reads the longest nets low, since it cannot see the detours, so those are left to the repair after global routing.
+
+After: a route on the calibrated model
+--------------------------------------
+
+The next route was placed, clocked and repaired with these figures (records "Core clock insertion and skew" and "Global route repair"). Its estimates on the repaired global-route database (``7_grt_repair.odb``) against the ECO's extraction of its detailed route (``9_eco_input_slow.spef``), the same comparison as above:
+
+.. code-block:: text
+
+   signal nets, extracted wire capacitance over the estimate
+   routed length um   nets       placement    global_route
+   0 to 20           23393            0.86            0.51
+   20 to 50          10254            0.90            0.74
+   50 to 100          5261            0.94            0.83
+   100 to 200         3877            0.95            0.93
+   200 to 400         2189            0.98            0.99
+   400 to 800         1873            1.16            1.02
+   800 to 1600         740            1.43            1.00
+   over 1600            56            1.78            0.95
+
+   clock nets, extracted wire capacitance over the estimate
+   routed length um   nets       placement    global_route
+   100 to 200          763            0.89            0.83
+   200 to 400          469            0.91            0.86
+   400 to 800          116            1.04            0.96
+   800 to 1600          35            1.10            0.93
+
+The global-route estimate holds within 5% on every signal net over 200 um, and clock nets within about 10% on the placement estimate that the tree is built on. The routed core clock read 3.200 ns of insertion and 0.522 ns of skew on extracted wires (``make clock-report`` on ``8_route.odb``), where the tree had read 2.985 and 0.225 ns, against 3.707 and 0.836 ns on the earlier route.
