@@ -1,0 +1,31 @@
+Mutant survivors
+================
+
+The mutant check of the routed design's sign-off (record "Routed design and its sign-off") left six survivors, within the bars. Each was answered with a better test where one could reach it. The run that counts is ``signoff run signoff/fowey.toml -j 4 --only design,bench,coverage,mutants`` on the bench of this commit: design 14 of 14, bench 17 of 17, coverage 99.64% of lines and 97.97% of branches, mutants 29 of 30 over all modules and 18 of 20 in control logic (2 proved equivalent).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 9
+     - ``fowey_mbist``: ``element == 3'd0`` stuck at 1 in the logic of ``operation_write``
+     - caught by the extra bench ``+test=mbist_fault``, which puts a route SRAM with data bit 31 stuck at 0 in place of route SRAM 3 and expects ``mbist_fail`` bit 11 alone. With healthy SRAMs the mutant changes no output, since every read becomes a write of the expected word. The extra bench counts for coverage and mutants, not at a release, where the main bench alone catches 28 of 30.
+   * - 17
+     - ``fowey_sram_key``: MBIST address bit 2 inverted at key SRAM 3
+     - caught by the mbist run: MBIST is cut by ``rst_n`` between rows 34 and 36, and all six slots must then hold the same words in those rows
+   * - 20
+     - ``fowey_registers``: bit 17 of ``DIVERT_COUNT`` stuck at 0
+     - survives: it needs 131,072 diverted copies, about 18 ms of simulation, far over the bench's 40 s
+   * - 90
+     - ``fowey_async_fifo``: ``read_valid`` of port 5's input FIFO never reset
+     - survives: its next value is 0 whenever the read side is in reset, and the arbiter is held in reset through that first cycle, so no output can show it
+   * - 103
+     - ``fowey_port_rx``: ``running`` stuck at 1 in ``!running``, logic of ``beat_count``
+     - survives: a receiver starts running only on an idle beat, which clears ``beat_count`` anyway
+   * - 108
+     - ``fowey_reset_sync``: the SPI acknowledge synchronizer's reset stuck at 1
+     - caught by the mbist run: MBIST is cut twice by ``rst_n``, once a request later, and STATUS must then show MBIST stopped; with the mutant a request made before ``rst_n`` is carried out again after it
+
+The reasons for 20, 90 and 103 come from reading the RTL and from the bench runs that did not catch them; the command's own proof did not settle them within its time.
