@@ -281,12 +281,12 @@ The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_dat
 
 A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode every reset synchronizer passes ``rst_n`` straight through and every clock gate is enabled by ``scan_en``. The tester pulses ``rst_n`` only in capture, which is timed as in mode func.
 
-``make scan-shift`` shifts a pattern through all 12 chains of the routed netlist in 1,622 cycles and passes (run record "Routed design and its sign-off"). No capture patterns have been generated, so fault coverage is not known. The routed design misses hold in shift by 0.157 ns on 5 core chain heads, because the delay cells for them come with the ECO stage, which does not yet run through. Until then a tester must hold chain inputs longer than the 2 ns that the constraints give.
+``make scan-shift`` shifts a pattern through all 12 chains of the routed netlist in 1,622 cycles and passes (run record "Routed design and its sign-off"). No capture patterns have been generated, so fault coverage is not known. The earlier routed design missed hold in shift by 0.157 ns on 5 core chain heads. The scan stage now puts a delay cell ahead of each core chain's head gate (see Open items).
 
 Open items
 ----------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. On the routed design:
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. The whole sign-off has not yet been run on the current route (route C); its own flow reports read, extracted at slow:
 
 .. list-table::
    :header-rows: 1
@@ -295,19 +295,16 @@ The README's Status section and the pending list of the sign-off configuration (
      - Figure
      - Effect for integration
    * - setup
-     - -3.055 ns at slow in func and mbist, on the table read-back to the register block
-     - the core clock is not yet met at 140 MHz in the slow corner
+     - -0.617 ns at slow in func before the ECO, 27 endpoints in the register block's counters and the read-back select
+     - the core clock is not yet shown met at 140 MHz in the slow corner
    * - hold
-     - -0.127 ns at fast on 16 scan inputs, -0.055 ns at typical on 2 SRAM address pins, -0.157 ns in shift on 5 chain heads
-     - hold is not yet met at every corner and mode
-   * - slew and capacitance
-     - 226 pins over their slew limit at slow, 43 over 300 fF
-     - repaired by the ECO stage once it runs through
+     - -0.082 ns at fast on 1 endpoint before the ECO; shift and typical are judged by sign-off only
+     - hold is not yet shown met at every corner and mode
    * - core clock tree
-     - insertion 3.707 ns against 3.5 ns, skew 0.836 ns against 0.6 ns
+     - insertion 3.200 ns against 3.5 ns, skew 0.522 ns against 0.6 ns (met)
      - internal only, the IO budgets count from the pad
    * - DRC
-     - Metal2 coverage under 25% in three windows over the SRAM block
-     - the GDS is not yet clean for tapeout
+     - Metal2 coverage met on the earlier route's GDS with the new fill; not yet judged on route C
+     - the GDS is not yet shown clean for tapeout
 
-Since that route, the table read-back has gained a register in the RTL, so these figures will change with the next route. The views, the pin table and the figures above are those of the routed design. The read-back check and the pin table have not been run on a newer database.
+The views, the pin table and the figures in this note other than those above are those of the earlier routed design (route B). The core chains' heads now take a delay cell at the scan stage, so the shift hold miss of route B (0.157 ns on 5 chain heads) is addressed in the netlist; it has not yet been judged by sign-off.
