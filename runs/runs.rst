@@ -249,3 +249,12 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - not measured
      - Global route repair
+   * - route C
+     - detailed route of grt repair 1, three antenna rounds
+     - -0.617 (extracted)
+     - -7.6
+     - -0.082 (fast)
+     - not counted
+     - 0 router, 1 antenna
+     - not measured
+     - Wire capacitance against extraction; Core clock insertion and skew (routed insertion 3.200 ns, skew 0.522 ns)
