@@ -258,3 +258,12 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - 0 router, 1 antenna
      - not measured
      - Wire capacitance against extraction; Core clock insertion and skew (routed insertion 3.200 ns, skew 0.522 ns)
+   * - eco 5
+     - ECO of route C in the chain, 193 cells changed, two antenna rounds
+     - -0.544 (extracted)
+     - -7.0
+     - +0.052 (fast)
+     - not run
+     - 0 router, 0 antenna
+     - not measured
+     - ECO detailed route and DRT-1010
