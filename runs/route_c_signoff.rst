@@ -1,0 +1,52 @@
+Route C: sign-off of timing, electrical, clocks and constraints
+===============================================================
+
+Route C is the first route of the flow with the calibrated wire model (record "Wire capacitance against extraction"), the clock tree of record "Core clock insertion and skew", the global route repair of record "Global route repair" and the ECO in the chain (record "ECO detailed route and DRT-1010"). Its final database was judged with:
+
+.. code-block:: text
+
+   signoff run signoff/fowey.toml -j 6 --only parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   22 of 28 items passed
+   PASS  corners      15 of 15 items passed
+   OPEN  slack        55 of 57 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          34 of 34 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route B (whole sign-off)
+     - Route C
+   * - setup at slow, func and mbist
+     - -3.055 ns, 311 endpoints, TNS -195.2 ns
+     - -0.429 ns, 25 of 18,978 endpoints, TNS -2.55 ns
+   * - hold, every mode and corner
+     - -0.157 ns (shift), -0.127 ns (fast), -0.055 ns (typical)
+     - met
+   * - slew and capacitance at slow
+     - 226 and 43 pins
+     - 3 and 1 pins
+   * - core clock insertion and skew (``make clock-report``)
+     - 3.707 ns, 0.836 ns
+     - 3.202 ns, 0.524 ns (pass)
+
+The remaining setup misses are the carry of the register block's 32-bit packet counter:
+
+.. code-block:: text
+
+   -0.4287 Startpoint: u_core.u_registers.packet_count[0]$_DFF_PN0_ -> Endpoint: u_core.u_registers.packet_count[12]$_DFF_PN0_
+   -0.1853 Startpoint: u_core.u_registers.packet_count[0]$_DFF_PN0_ -> Endpoint: u_core.u_registers.packet_count[10]$_DFF_PN0_
+
+The ECO only sizes and clones for setup, and the counter's carry needs buffering or restructuring, which is the next step. The 3 slew pins and the 1 capacitance pin are within 8% of their limits; the ECO repairs with 10% margins on its own extraction, and these ended just over.
+
+The project's own checks on the same final database all pass: ``make clock-report`` (above), ``make scan-shift`` (12 chains, 1,622 shift cycles), ``make xcheck-netlist``, ``make check-floorplan``, ``make utilization`` (56.4%, 52,967 cells) and ``make pins``.
+
+Not run on route C when this record was written: the bench on the netlists (gatesim), equivalence, LVS, DRC, antenna, power, IR and the rest of the whole sign-off.
