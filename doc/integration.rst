@@ -286,7 +286,7 @@ A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode ev
 Open items
 ----------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. The whole sign-off has not yet been run on the current route (route C); its own flow reports read, extracted at slow:
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. Sign-off's timing, electrical and clock checks on the current route (route C, run record "Route C: sign-off of timing, electrical, clocks and constraints") give:
 
 .. list-table::
    :header-rows: 1
@@ -295,16 +295,19 @@ The README's Status section and the pending list of the sign-off configuration (
      - Figure
      - Effect for integration
    * - setup
-     - -0.617 ns at slow in func before the ECO, 27 endpoints in the register block's counters and the read-back select
-     - the core clock is not yet shown met at 140 MHz in the slow corner
+     - -0.429 ns at slow in func and mbist, 25 endpoints on the register block's packet counter
+     - the core clock is not yet met at 140 MHz in the slow corner
    * - hold
-     - -0.082 ns at fast on 1 endpoint before the ECO; shift and typical are judged by sign-off only
-     - hold is not yet shown met at every corner and mode
+     - met in every mode at every corner
+     - none
+   * - slew and capacitance
+     - 3 pins over their slew limit and 1 over 300 fF at slow, all within 8%
+     - none at the ports
    * - core clock tree
-     - insertion 3.200 ns against 3.5 ns, skew 0.522 ns against 0.6 ns (met)
+     - insertion 3.202 ns against 3.5 ns, skew 0.524 ns against 0.6 ns (met)
      - internal only, the IO budgets count from the pad
-   * - DRC
-     - Metal2 coverage met on the earlier route's GDS with the new fill; not yet judged on route C
+   * - DRC, LVS, power and IR
+     - not yet run on route C; on the earlier route B, LVS passed and the only DRC miss (Metal2 coverage) is cleared by the new fill on that route's GDS
      - the GDS is not yet shown clean for tapeout
 
-The views, the pin table and the figures in this note other than those above are those of the earlier routed design (route B). The core chains' heads now take a delay cell at the scan stage, so the shift hold miss of route B (0.157 ns on 5 chain heads) is addressed in the netlist; it has not yet been judged by sign-off.
+The views and the figures in this note other than those above and the pin table (generated from route C) are those of the earlier routed design (route B).

@@ -267,3 +267,12 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - 0 router, 0 antenna
      - not measured
      - ECO detailed route and DRT-1010
+   * - sign-off C (part)
+     - timing, electrical, clocks, constraints and crossings of route C's final database
+     - -0.429
+     - -2.55
+     - met (every mode and corner)
+     - not run
+     - not run
+     - 56.4%
+     - Route C: sign-off of timing, electrical, clocks and constraints
