@@ -49,4 +49,4 @@ The ECO only sizes and clones for setup, and the counter's carry needs buffering
 
 The project's own checks on the same final database all pass: ``make clock-report`` (above), ``make scan-shift`` (12 chains, 1,622 shift cycles), ``make xcheck-netlist``, ``make check-floorplan``, ``make utilization`` (56.4%, 52,967 cells) and ``make pins``.
 
-Not run on route C when this record was written: the bench on the netlists (gatesim), equivalence, LVS, DRC, antenna, power, IR and the rest of the whole sign-off.
+The same checks were run again with ``--record``, which wrote their figures to runs/signoff.csv (setup slack -0.429 ns, hold slack +0.073 ns, 63,688 timed endpoints, 21 exceptions). Not run on route C when this record was written: the bench on the netlists (gatesim), equivalence, LVS, DRC, antenna, power, IR and the rest of the whole sign-off.
