@@ -49,4 +49,9 @@ The ECO only sizes and clones for setup, and the counter's carry needs buffering
 
 The project's own checks on the same final database all pass: ``make clock-report`` (above), ``make scan-shift`` (12 chains, 1,622 shift cycles), ``make xcheck-netlist``, ``make check-floorplan``, ``make utilization`` (56.4%, 52,967 cells) and ``make pins``.
 
-The same checks were run again with ``--record``, which wrote their figures to runs/signoff.csv (setup slack -0.429 ns, hold slack +0.073 ns, 63,688 timed endpoints, 21 exceptions). Not run on route C when this record was written: the bench on the netlists (gatesim), equivalence, LVS, DRC, antenna, power, IR and the rest of the whole sign-off.
+The same checks were run again with ``--record``, which wrote their figures to runs/signoff.csv (setup slack -0.429 ns, hold slack +0.073 ns, 63,688 timed endpoints, 21 exceptions).
+
+The rest of the sign-off
+------------------------
+
+After landing the figures above, the remaining checks were run on the same final database and GDS in two parts of their own (``--only lock,design,bench,gatesim,size,equiv,rtl,structure,placement,macros,grid,routing,antenna,power,ir,lvs,goals,levels,rebuilt,faults`` and ``--only drc``). The first part's checks that had ended when this was written all passed: lock, design, size, structure, placement, bench, antenna, grid, equiv, macros, routing (5 of 5), gatesim (24 of 24, MBIST included, on the routed netlist), power, ir and rtl. ``make ir-report`` on its ir files gives 3.32 mV of drop on VDD and 2.93 mV on VSS at 1.25 times the power-virus power, against 24 mV, both near the lowest logic channel (maps ``runs/ir_vdd_route_c.png`` and ``runs/ir_vss_route_c.png``).
