@@ -57,3 +57,24 @@ The rest of the sign-off
 After landing the figures above, the remaining checks were run on the same final database and GDS in two parts of their own (``--only lock,design,bench,gatesim,size,equiv,rtl,structure,placement,macros,grid,routing,antenna,power,ir,lvs,goals,levels,rebuilt,faults`` and ``--only drc``). The first part passed every check that it ran, 17 of them: lock, design, size, structure, placement, bench, antenna, grid, equiv, macros, routing (5 of 5), gatesim (24 of 24, MBIST included, on the routed netlist), power, ir, rtl, lvs (24 of 24) and goals (die area 6,350,400 um2); rebuilt, levels and faults have nothing to judge here. Power in the power-virus window is 40.8 mW: 25.3 mW internal, 15.6 mW switching and 0.014 mW leakage, of which the SRAMs take 8.9 mW, the pads 12.7 mW and the clock network 8.6 mW. ``make ir-report`` on its ir files gives 3.32 mV of drop on VDD and 2.93 mV on VSS at 1.25 times the power-virus power, against 24 mV, both near the lowest logic channel (maps ``runs/ir_vdd_route_c.png`` and ``runs/ir_vss_route_c.png``).
 
 ``make handoff`` then built the hand-off views of route C (GDS, LEF abstract, Liberty at slow, typical and fast, netlists, SPEF of each corner and the SDC of each mode), and ``make handoff-check`` read each back into OpenROAD and passed: at every corner the only nets without parasitics are the 63 pad-to-bond-pad nets, which meet by abutment, and 1 output with no load.
+
+DRC
+---
+
+The drc part (``signoff run signoff/fowey.toml -j 4 --only drc``, patience 8) was started on route C's GDS at the same time. An hour and a half in, every part but the first extra-rule deck had ended, and their marker files held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Markers
+   * - density
+     - none: M2Fil.h passes with the own Metal2 fill
+   * - front end, wells
+     - none
+   * - back end
+     - 834, all Pad.fR (the kit's bond pad against its I/O cell, which the command notes and does not count)
+   * - extra rules, decks 2 to 6
+     - none
+
+The first extra-rule deck, which took 104 minutes alone on route B's GDS, had not ended when this record was written, so the command's own drc verdict on route C is not in it.
