@@ -77,4 +77,10 @@ The drc part (``signoff run signoff/fowey.toml -j 4 --only drc``, patience 8) wa
    * - extra rules, decks 2 to 6
      - none
 
-The first extra-rule deck, which took 104 minutes alone on route B's GDS, had not ended when this record was written, so the command's own drc verdict on route C is not in it.
+The first extra-rule deck then ended too, and the drc check found no counted marker after 5,978 s (within patience 8). Its only failing item was the pending row that still listed drc, which is removed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5978 s
+           fail pending/*: nothing fails under the pending row fowey:drc: remove the row
+           note: not counted: 834 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
