@@ -39,11 +39,12 @@ early: build/fowey/4_gpl.odb
 	$(SIGNOFF) --early build/fowey/4_gpl.odb --out build/signoff/early
 
 # SIGN-OFF
-# Everything from the committed files to GDS, then the whole sign-off and the project's own checks. A check that
-# fails stops nothing after it, and the target fails at the end if any did.
+# Everything from the committed files to GDS, then the whole sign-off, which records its figures in
+# runs/signoff.csv, and the project's own checks. A check that fails stops nothing after it, and the target fails at
+# the end if any did.
 signoff: gds
 	@failed=0; \
-	$(SIGNOFF) --out build/signoff/fowey || failed=1; \
+	$(SIGNOFF) --record --out build/signoff/fowey || failed=1; \
 	$(MAKE) clock-report CLOCK_DB=build/fowey/final.odb || failed=1; \
 	$(MAKE) scan-shift SCAN_ODB=build/fowey/final.odb || failed=1; \
 	$(MAKE) xcheck || failed=1; \

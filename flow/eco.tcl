@@ -88,11 +88,109 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# REBUFFER CHAINS
+# The global route repair stage's setup repair strings rebuffer cells in series along some paths: on route C, 38 along
+# the packet counter's carry, the whole of sign-off's setup miss (runs/route_c_signoff.rst). Chained rebuffer cells
+# are removed here, before the incremental route begins, since removing them inside it stops the global router
+# (GRT-0703). The nets that they merge are made afresh inside the incremental route, so that its end routes them;
+# left as they are, their old guides miss pins of the other nets merged into them (runs/eco_route.rst).
+proc chained_rebuffers {} {
+  set chained {}
+  foreach inst [get_cells -quiet rebuffer*] {
+    set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    foreach driver [get_pins -quiet -of_objects $input_net -filter "direction == output"] {
+      set driver_cell [get_full_name [get_cells -of_objects $driver]]
+      if {[string match rebuffer* $driver_cell]} {
+        lappend chained [get_full_name $inst] $driver_cell
+      }
+    }
+  }
+  return [lsort -unique $chained]
+}
+
+proc renew_net {name} {
+  set net [$::block findNet $name]
+  set fresh [odb::dbNet_create $::block ${name}_renewed]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+
+set chained [chained_rebuffers]
+set chain_nets {}
+foreach name $chained {
+  foreach {pin net} [lindex [dict get $before $name] 3] {
+    lappend chain_nets $net
+  }
+}
+# remove_buffers with no argument removes every buffer, the clock tree's too.
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+set merged {}
+foreach name [lsort -unique $chain_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend merged $name
+  }
+}
+puts "rebuffer chains: [llength $chained] cells removed, [llength $merged] merged nets"
+
 global_route -start_incremental
+foreach name $merged {
+  renew_net $name
+}
+# LONG WIRES ON WEAK DRIVERS
+# repair_design buffers a net along its Steiner tree, and nets that detour round the SRAM block are routed several
+# times longer than that. On route C's extraction 112 outputs switched slower than 1.5 ns at slow, mostly
+# single-strength gates, and they caused sign-off's slew and capacitance misses and slowed the worst setup path by
+# 1.6 ns. Each such net, and each SRAM input net slower than 0.5 ns (the limit is 0.595 ns), is driven from a buffer
+# placed at its driver, or its driving buffer is enlarged. Pad, clock and delay cells keep their drivers. A first
+# trial from 1 ns touched 412 long nets, and its detailed route was still converging after an hour.
+set slow_drivers {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.5} continue
+  set sram_load 0
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $load] ref_name]]} {
+      set sram_load 1
+    }
+  }
+  if {$slew > 1.5 || $sram_load} {
+    lappend slow_drivers $pin
+  }
+}
+
+set enlarged 0
+set inserted 0
+set micron [$block getDbUnitsPerMicron]
+foreach pin $slow_drivers {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isPad] || [string match clock_* [$inst getName]] || [string match sg13g2_dlygate* $master]} {
+    continue
+  }
+  if {[regexp {^sg13g2_buf_[12]$} $master]} {
+    replace_cell [get_cells -of_objects $pin] sg13g2_buf_4
+    incr enlarged
+  } else {
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    incr inserted
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name eco_drive_$inserted \
+      -net_name eco_drive_net_$inserted -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  }
+}
+puts "slow drivers: [llength $slow_drivers] found, $enlarged buffers enlarged, $inserted buffers inserted"
+
 # REPAIR
 # Slew, capacitance and fanout first, then setup at slow and hold at both corners, on extracted parasitics. Pin
-# swaps are left out: they keep the cell and its place, and would leave wires on the wrong pins.
-repair_design -slew_margin 10 -cap_margin 10
+# swaps are left out: they keep the cell and its place, and would leave wires on the wrong pins. The margins of 20%
+# leave room for the difference between the placement estimate of a repaired net and its routed extraction: with
+# 10%, 3 slew and 1 capacitance pins of route C ended within 8% over their limits at sign-off.
+repair_design -slew_margin 20 -cap_margin 20
 # Setup repair sizes and clones but adds no buffer: a first try strung 40 rebuffer cells along a counter's carry, and
 # removing buffers inside an incremental route stops the global router (GRT-0703).
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,clone" -repair_tns 100 -max_passes 1000 -skip_last_gasp

@@ -56,3 +56,51 @@ The two-session ECO (``make eco FOWEY_BUILD=build/ecotest2`` on a copy of the sa
      - 222
 
 Setup repair there only sizes and clones, and the worst paths of that design, the table read-back, need the register that the RTL now has. The remaining slew and capacitance misses are long nets that sizing alone cannot drive. Those are now repaired after global routing, on the calibrated wire model (record "Wire capacitance against extraction").
+
+Rebuffer chains and long wires
+------------------------------
+
+Route C's sign-off missed setup by 0.429 ns on the packet counter's carry, and 3 slew pins and 1 capacitance pin were over their limits (record "Route C: sign-off of timing, electrical, clocks and constraints"). Both causes lie in the routed database, where the ECO did not look for them.
+
+The carry runs through 38 ``rebuffer`` cells in series, left by the global route repair stage's setup repair. Removing them with ``remove_buffers`` inside the ECO's incremental route stopped the global router, as on route B:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Removed before ``global_route -start_incremental`` instead, the chains went (135 cells in all, 17 merged nets), but the router kept the merged nets' old guides. Checking every pin of those nets against their guides after the incremental route found 16 of 17 with a pin outside. Disconnecting and reconnecting a pin, or moving a load, inside the incremental route changed nothing. Moving each merged net's pins to a new net inside the incremental route, which then takes the old name, left 3. Untouched nets show the same share (51 of 3,001, pins on a gcell border). The ECO now does this.
+
+The electrical misses are 2-pin nets from single-strength gates, 150 to 340 um long, that the router takes round SRAMs. ``repair_design`` with 20% margins left them, since it buffers a net along its Steiner tree, on which these nets are several times shorter. On route C's ECO extraction 588 outputs switched slower than 1 ns at slow and 112 slower than 1.5 ns. Once the chains were gone, the same kind of net set the worst setup path: ``u_walk._675_`` (``sg13g2_nand3_1``) drives 181 fF with a 2.43 ns slew, 1.95 ns of a path at -0.115 ns.
+
+The ECO now finds these drivers on the extracted parasitics and gives each a ``sg13g2_buf_4`` at the driver, or enlarges a 1- or 2-strength driving buffer. Pad, clock tree and delay cells are left alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO of route C (own extraction, slow and fast)
+     - Cells changed, nets routed again
+     - Detailed route
+     - Setup WNS
+     - Hold WNS
+   * - eco 5: no chain removal, margins of 10%
+     - 193, 1,090
+     - 0 violations, 0 antennas, 32 min
+     - -0.544 ns
+     - +0.052 ns
+   * - chains removed, margins of 20%, no drivers added
+     - 424, 2,558
+     - 0 violations, 0 antennas, 62 min
+     - -0.115 ns (``_675_`` above)
+     - +0.049 ns
+   * - eco 6: and drivers for outputs over 1 ns and SRAM drivers over 0.45 ns (412 inserted, 131 enlarged)
+     - 1,372, 4,687
+     - stopped: 30,323 violations in the first pass, 678 after the fifth pass, single workers running for minutes
+     - not reached
+     - not reached
+   * - eco 7: drivers for outputs over 1.5 ns and SRAM drivers over 0.5 ns (80 inserted, 11 enlarged)
+     - 578, 2,902
+     - 0 violations, 0 antennas after three antenna rounds, 41 min
+     - -0.007 ns (one clock-gate enable, ``u_walk_first_gate``)
+     - +0.035 ns
+
+Eco 6 rerouted every long net it buffered, and those nets are the ones that crowd the SRAM channels, so its first pass had 30,323 violations and it was stopped after an hour. Eco 7 was run with the same script and thresholds of 1.5 and 0.5 ns, by hand in a folder of its own (``BUILD_DIR=... ECO_STEP=repair openroad ... flow/eco.tcl`` on copies of the routed database and its extracted parasitics), and its database was taken into the build as ``9_eco.odb``. Its extraction still shows one SRAM input over its limit, ``u_walk.slot[0].u_route`` ``A_DIN[3]`` at 0.65 ns against 0.60 ns. Its driver's output switches in under 0.5 ns, and the slew grows along 150 um of wire, so a rule on the driver's own slew does not catch it.
