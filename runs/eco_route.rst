@@ -104,3 +104,16 @@ The ECO now finds these drivers on the extracted parasitics and gives each a ``s
      - +0.035 ns
 
 Eco 6 rerouted every long net it buffered, and those nets are the ones that crowd the SRAM channels, so its first pass had 30,323 violations and it was stopped after an hour. Eco 7 was run with the same script and thresholds of 1.5 and 0.5 ns, by hand in a folder of its own (``BUILD_DIR=... ECO_STEP=repair openroad ... flow/eco.tcl`` on copies of the routed database and its extracted parasitics), and its database was taken into the build as ``9_eco.odb``. Its extraction still shows one SRAM input over its limit, ``u_walk.slot[0].u_route`` ``A_DIN[3]`` at 0.65 ns against 0.60 ns. Its driver's output switches in under 0.5 ns, and the slew grows along 150 um of wire, so a rule on the driver's own slew does not catch it.
+
+Sign-off's timing checks on eco 7's final database (``signoff run signoff/fowey.toml --only parasitics,corners,slack,electrical,clocks``) give:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 344 s
+   OPEN  electrical   25 of 28 items passed, 345 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_walk.slot[0].u_route.u_macro/A_DIN[3] 0.639 ns (at most 0.5952)
+   PASS  corners      15 of 15 items passed, 348 s
+   PASS  clocks       27 of 27 items passed, 576 s
+   figures: period_ns=7.14 setup_slack_ns=0.083082 hold_slack_ns=0.056428
+
+Setup is met in every mode at slow (+0.083 ns, from -0.429 ns on route C) and hold at every corner (+0.056 ns). The slack check failed only on its pending row, which is removed. The SRAM input above stays open in signoff/pending.

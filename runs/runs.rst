@@ -276,3 +276,30 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - 56.4%
      - Route C: sign-off of timing, electrical, clocks and constraints
+   * - eco 6
+     - ECO of route C with chains removed and drivers added for outputs over 1 ns (412 buffers inserted, 131 enlarged); stopped in detailed route
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 678 router violations after five passes
+     - not measured
+     - ECO detailed route and DRT-1010 (section Rebuffer chains and long wires)
+   * - eco 7
+     - ECO of route C with chains removed and drivers added for outputs over 1.5 ns and SRAM drivers over 0.5 ns (80 inserted, 11 enlarged), three antenna rounds
+     - -0.007 (extracted)
+     - -0.007
+     - +0.035 (fast)
+     - not run
+     - 0 router, 0 antenna
+     - not measured
+     - ECO detailed route and DRT-1010 (section Rebuffer chains and long wires)
+   * - sign-off 7 (part)
+     - parasitics, corners, slack, electrical and clocks of eco 7's final database
+     - +0.083
+     - 0
+     - +0.056
+     - not run
+     - not run
+     - not measured
+     - ECO detailed route and DRT-1010 (section Rebuffer chains and long wires)
