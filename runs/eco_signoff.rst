@@ -46,3 +46,31 @@ Timing per mode and corner, from sign-off's reports (slack in ns, TNS 0 everywhe
      - ``spi_miso`` output
      - +0.256, +0.137, +0.056
      - ``u_arbiter.packet[2]`` scan data
+
+The rest of the run passed, 28 checks in all, among them drc (8,262 s, only the uncounted Pad.fR markers where a bond pad meets its I/O cell), lvs (24 of 24), gatesim (24 of 24, MBIST included, on the routed netlist), routing, antenna, power, ir, equiv and rtl. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fowey (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Power in the power-virus window is 40.8 mW (25.3 mW internal, 15.6 mW switching, 0.014 mW leakage; SRAMs 8.9 mW, pads 12.7 mW, clock network 8.6 mW). ``--record`` wrote the run's figures to runs/signoff.csv. The project's own checks that ``make signoff`` runs next all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report``
+     - core_clk insertion 3.220 ns (limit 3.5), skew 0.536 ns (limit 0.6), 5,475 clock pins; link_clk port registers within 0.146 ns of their mean (limit 0.4)
+   * - ``make scan-shift``
+     - all 12 chains shift through on the final netlist
+   * - ``make xcheck``, ``make xcheck-netlist``
+     - no unknown output after reset on the RTL and on the final netlist (11,366 samples each)
+   * - ``make check-floorplan``
+     - pass
+   * - ``make mbist-fault``
+     - the stuck-bit SRAM model is reported by STATUS bit 11 alone
+   * - ``make ir-report``
+     - 3.39 mV on VDD at (1268.6, 903.4) um, 2.92 mV on VSS at (1263.8, 899.6) um, at 1.25 times the workload power (limit 24 mV)
+   * - ``make utilization``
+     - 56.4%, 52,938 cells

@@ -303,3 +303,12 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - not measured
      - ECO detailed route and DRT-1010 (section Rebuffer chains and long wires)
+   * - sign-off 7
+     - ``make signoff`` of eco 7: 28 checks pass, electrical open (1 SRAM input), own checks pass
+     - +0.083
+     - 0
+     - +0.056
+     - not run
+     - 0 (drc)
+     - 56.4%
+     - Sign-off of the ECO routes
