@@ -3,7 +3,7 @@ Fowey-MCR integration notes
 
 Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
 
-The design is **not signed off** (see Open items).
+``make signoff`` on eco 8 gave SIGNOFF PASS, but it was not run from a clean checkout, so release 1.0 is not declared (see Open items).
 
 Hand-off views
 --------------
@@ -119,7 +119,7 @@ Supplies and power
      - 2 each
      - one pair on the east edge and one on the west edge
 
-The core pads feed a TopMetal1 and TopMetal2 ring round the core. The sign-off power check reads 41.0 mW in the power virus's window, in which every input is saturated with 72-bit packets that each walk a four-row bucket (run record "Routed design and its sign-off"). It does not split that figure between the core and pad supplies. At 1.25 times that power, the worst static drop is 3.24 mV on ``VDD`` and 2.69 mV on ``VSS`` against 24 mV (same record, ``make ir-report``).
+The core pads feed a TopMetal1 and TopMetal2 ring round the core. The sign-off power check of eco 8 reads 40.8 mW in the power virus's window, in which every input is saturated with 72-bit packets that each walk a four-row bucket, 12.7 mW of it in the pads (run record "Sign-off of the ECO routes"). At 1.25 times that power, the worst static drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` against 24 mV (same record, ``make ir-report``).
 
 Power-up and resets
 -------------------
@@ -286,7 +286,7 @@ A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode ev
 Open items
 ----------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. Sign-off's timing, electrical and clock checks on the current route (route C, run record "Route C: sign-off of timing, electrical, clocks and constraints") give:
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` on eco 8 gave SIGNOFF PASS at level ``fowey`` (run record "Sign-off of the ECO routes"):
 
 .. list-table::
    :header-rows: 1
@@ -295,19 +295,19 @@ The README's Status section and the pending list of the sign-off configuration (
      - Figure
      - Effect for integration
    * - setup
-     - -0.429 ns at slow in func and mbist, 25 endpoints on the register block's packet counter
-     - the core clock is not yet met at 140 MHz in the slow corner
+     - +0.061 ns at slow in func and mbist
+     - the core clock is met at 140 MHz in every corner
    * - hold
-     - met in every mode at every corner
+     - +0.073 ns, met in every mode at every corner
      - none
    * - slew and capacitance
-     - 3 pins over their slew limit and 1 over 300 fF at slow, all within 8%
-     - none at the ports
+     - no pin over its limit
+     - none
    * - core clock tree
-     - insertion 3.202 ns against 3.5 ns, skew 0.524 ns against 0.6 ns (met)
+     - insertion 3.206 ns against 3.5 ns, skew 0.521 ns against 0.6 ns
      - internal only, the IO budgets count from the pad
-   * - DRC, LVS, power and IR
-     - not yet run on route C; on the earlier route B, LVS passed and the only DRC miss (Metal2 coverage) is cleared by the new fill on that route's GDS
-     - the GDS is not yet shown clean for tapeout
+   * - DRC and LVS
+     - pass (DRC 7,544 s, LVS 24 of 24)
+     - none
 
-The views and the figures in this note other than those above and the pin table (generated from route C) are those of the earlier routed design (route B).
+The run used the build of earlier sessions up to the detailed route and was not repeated from a clean checkout. The hand-off views were built from eco 8's final database and read back by ``make handoff-check``. The figures in this note not named above are those of the earlier routed design (route B).

@@ -146,20 +146,21 @@ foreach name $merged {
 # repair_design buffers a net along its Steiner tree, and nets that detour round the SRAM block are routed several
 # times longer than that. On route C's extraction 112 outputs switched slower than 1.5 ns at slow, mostly
 # single-strength gates, and they caused sign-off's slew and capacitance misses and slowed the worst setup path by
-# 1.6 ns. Each such net, and each SRAM input net slower than 0.5 ns (the limit is 0.595 ns), is driven from a buffer
-# placed at its driver, or its driving buffer is enlarged. Pad, clock and delay cells keep their drivers. A first
-# trial from 1 ns touched 412 long nets, and its detailed route was still converging after an hour.
+# 1.6 ns. Each such net, and each net whose slew at an SRAM input exceeds 0.5 ns (the limit is 0.595 ns), is driven
+# from a buffer placed at its driver, or its driving buffer is enlarged. Pad, clock and delay cells keep their
+# drivers. A first trial from 1 ns touched 412 long nets, and its detailed route was still converging after an hour.
 set slow_drivers {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= 0.5} continue
-  set sram_load 0
+  if {$slew eq "" || $slew <= 0.3} continue
+  set sram_slow 0
   foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $load] ref_name]]} {
-      set sram_load 1
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $load] ref_name]]
+        && [get_property $load slew_max] > 0.5} {
+      set sram_slow 1
     }
   }
-  if {$slew > 1.5 || $sram_load} {
+  if {$slew > 1.5 || $sram_slow} {
     lappend slow_drivers $pin
   }
 }

@@ -74,3 +74,74 @@ Power in the power-virus window is 40.8 mW (25.3 mW internal, 15.6 mW switching,
      - 3.39 mV on VDD at (1268.6, 903.4) um, 2.92 mV on VSS at (1263.8, 899.6) um, at 1.25 times the workload power (limit 24 mV)
    * - ``make utilization``
      - 56.4%, 52,938 cells
+
+Eco 8
+-----
+
+Eco 8 differs from eco 7 only in the ECO's rule for SRAM inputs (record "ECO detailed route and DRT-1010", section Rebuffer chains and long wires). ``make eco`` and then ``make signoff THREADS=8`` were run in a second checkout of commit 25fe1e8 with that rule in ``flow/eco.tcl`` and without the electrical pending row, on a copy of the same build. That checkout has no lock folder beside it, so the run's lock check had nothing to compare (N/A). The lock was compared in the main checkout by ``signoff run signoff/fowey.toml --only lock`` (PASS, 2 of 2 items).
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 492 s
+   PASS  slack        57 of 57 items passed, 498 s
+   PASS  gatesim      24 of 24 items passed, 555 s
+   PASS  lvs          24 of 24 items passed, 2528 s
+   PASS  drc          3 of 3 items passed, 7544 s
+   SIGNOFF PASS fowey: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Timing per mode and corner, from sign-off's reports (slack in ns, TNS 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup endpoint
+     - Hold
+     - Worst hold endpoint
+   * - func and mbist, slow
+     - +0.061
+     - ``u_registers.u_walk_first_gate`` clock gate enable
+     - +0.257
+     - ``u_walk.slot[3].u_compare.key[0]`` scan data
+   * - func and mbist, typical
+     - +2.742
+     - ``u_registers.packet_count[21]``
+     - +0.149
+     - ``u_walk.slot[3].u_compare.key[0]`` scan data
+   * - func and mbist, fast
+     - +4.173
+     - ``u_registers.packet_count[21]``
+     - +0.073
+     - ``u_arbiter.packet[2]`` scan data
+   * - shift, slow, typical and fast
+     - +4.972, +7.318, +8.484
+     - ``spi_miso`` output
+     - +0.257, +0.149, +0.073
+     - ``u_walk.slot[3].u_compare.key[0]`` and ``u_arbiter.packet[2]`` scan data
+
+Every check passed, 28 in all, DRC with only the uncounted Pad.fR markers where a bond pad meets its I/O cell. Power in the power-virus window is 40.8 mW (25.3 mW internal, 15.6 mW switching, 0.014 mW leakage; SRAMs 8.9 mW, pads 12.7 mW, clock network 8.6 mW). ``--record`` wrote the run's figures to runs/signoff.csv. The project's own checks in the same ``make signoff`` all passed, and the target ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report``
+     - core_clk insertion 3.206 ns (limit 3.5), skew 0.521 ns (limit 0.6), 5,475 clock pins
+   * - ``make scan-shift``
+     - all 12 chains shift through on the final netlist
+   * - ``make xcheck``, ``make xcheck-netlist``
+     - no unknown output after reset on the RTL and on the final netlist
+   * - ``make check-floorplan``
+     - pass
+   * - ``make mbist-fault``
+     - the stuck-bit SRAM model is reported by STATUS bit 11 alone
+   * - ``make ir-report``
+     - 3.39 mV on VDD at (1265.0, 903.4) um, 2.92 mV on VSS at (1263.8, 899.6) um, at 1.25 times the workload power (limit 24 mV); maps runs/ir_vdd_eco8.png and runs/ir_vss_eco8.png
+   * - ``make utilization``
+     - 56.4%, 52,951 cells
+
+``make handoff`` and ``make handoff-check`` (PASS) were run on the same final database, and ``make pins`` gave the committed pin table unchanged.
+
+What was not done: the run was not repeated from a clean checkout, so the stages up to the detailed route come from the build of earlier sessions (their inputs match the committed files by content), and ``signoff run --release`` was not run.

@@ -312,3 +312,21 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - 0 (drc)
      - 56.4%
      - Sign-off of the ECO routes
+   * - eco 8
+     - ECO of route C as eco 7, with the SRAM rule on the slew at the SRAM pin (81 inserted, 24 enlarged), three antenna rounds
+     - -0.030 (extracted)
+     - -0.030
+     - +0.043 (fast)
+     - not run
+     - 0 router, 0 antenna
+     - not measured
+     - ECO detailed route and DRT-1010 (section Rebuffer chains and long wires)
+   * - sign-off 8
+     - ``make signoff`` of eco 8: SIGNOFF PASS, 28 checks, own checks pass
+     - +0.061
+     - 0
+     - +0.073
+     - not run
+     - 0 (drc)
+     - 56.4%
+     - Sign-off of the ECO routes
