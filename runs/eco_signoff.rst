@@ -78,7 +78,7 @@ Power in the power-virus window is 40.8 mW (25.3 mW internal, 15.6 mW switching,
 Eco 8
 -----
 
-Eco 8 differs from eco 7 only in the ECO's rule for SRAM inputs (record "ECO detailed route and DRT-1010", section Rebuffer chains and long wires). ``make eco`` and then ``make signoff THREADS=8`` were run in a second checkout of commit 25fe1e8 with that rule in ``flow/eco.tcl`` and without the electrical pending row, on a copy of the same build. That checkout has no lock folder beside it, so the run's lock check had nothing to compare (N/A). The lock was compared in the main checkout by ``signoff run signoff/fowey.toml --only lock`` (PASS, 2 of 2 items).
+Eco 8 differs from eco 7 only in the ECO's rule for SRAM inputs (record "ECO detailed route and DRT-1010", section Rebuffer chains and long wires). ``make eco`` and then ``make signoff THREADS=8`` were run in a second checkout, on a copy of the same build. Its flow, constraints, RTL, testbench, scripts and sign-off configuration are those of the commit that records this run (checked file by file after the run). That checkout has no lock folder beside it, so the run's lock check had nothing to compare (N/A). The lock was compared in the main checkout by ``signoff run signoff/fowey.toml --only lock`` (PASS, 2 of 2 items).
 
 .. code-block:: text
 
