@@ -17,3 +17,27 @@ HANDOFF_VIEWS ?= $(FOWEY_HANDOFF)
 handoff-check: $(addprefix $(HANDOFF_VIEWS)/,fowey.lef fowey.v $(notdir $(FOWEY_HANDOFF_LIB) $(FOWEY_HANDOFF_SPEF)))
 	HANDOFF_DIR=$(HANDOFF_VIEWS) $(FOWEY_OPENROAD) -log $(HANDOFF_VIEWS)/handoff_check.log flow/handoff_check.tcl
 	@tail -n 1 $(HANDOFF_VIEWS)/handoff_check.log | grep -qx "handoff-check PASS"
+
+# HAND-OFF REPORTS
+# The timing reports of the sign-off run in every mode and corner, with the clock report and the IR maps of the same
+# make signoff, next to the views.
+HANDOFF_SIGNOFF ?= build/signoff/fowey
+HANDOFF_REPORTS := $(FOWEY_HANDOFF)/reports
+
+.PHONY: handoff-reports
+handoff-reports:
+	@test -f $(HANDOFF_SIGNOFF)/report.json || { echo "handoff-reports: no sign-off run in $(HANDOFF_SIGNOFF)"; exit 1; }
+	@mkdir -p $(HANDOFF_REPORTS)
+	@for mode in func shift mbist; do \
+	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    for report in setup hold max_slew max_capacitance max_fanout; do \
+	      cp $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/$$report.rpt $(HANDOFF_REPORTS)/$${mode}_$${corner}_$$report.rpt \
+	        || exit 1; \
+	    done; \
+	  done; \
+	done
+	cp $(FOWEY_BUILD)/reports/clock.rpt $(CHECKS_BUILD)/ir/VDD_map.png $(CHECKS_BUILD)/ir/VSS_map.png $(HANDOFF_REPORTS)/
+	python3 scripts/signoff_summary.py $(HANDOFF_SIGNOFF)/report.json --run "$(SUMMARY_RUN)" \
+	  --commit $$(git rev-parse --short HEAD) > $(HANDOFF_REPORTS)/summary.rst
+
+SUMMARY_RUN ?= make signoff
