@@ -57,10 +57,10 @@ The models and parasitics use these corners of the kit:
      - 3.6 V
      - -40 C (SRAMs -55 C)
 
-The read-back links ``fowey.v`` against the kit's cell, pad and SRAM libraries, reads the abstract and the three models, and reads each corner's parasitics. On the views of the routed design (run record "Routed design and its sign-off") it passes with no read warning and no partly annotated net. At every corner 72 drivers have no parasitics, and the check accepts them by kind:
+The read-back links ``fowey.v`` against the kit's cell, pad and SRAM libraries, reads the abstract and the three models, and reads each corner's parasitics. On the views of eco 8 (run record "Sign-off of the ECO routes") it passes with no read warning and no partly annotated net. At every corner 64 drivers have no parasitics, and the check accepts them by kind:
 
 - 63 port nets, which join a pad to its bond pad by abutment and have no wire
-- 9 tie cell outputs that drive no load
+- 1 output that drives no load
 
 Note that the timing models list the four supply pins as plain inputs without timing, so an integrator's tool may report them as unconstrained inputs.
 
@@ -101,7 +101,7 @@ The input and output delays are given in the interface note's Pins section and p
 - Fowey's own link outputs must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad (specification, section Budgets), so a neighbour receives them within the same 11 ns.
 - The local port has 10 ns each way, and its inputs may change at the clock edge (0 ns of hold). SPI has 40 ns each way.
 
-Every output drives a 5 pF board load and every input is driven as if by a ``sg13g2_buf_4``. The outputs are ``sg13g2_IOPadOut16mA`` pads, which the kit rates to 2.1 pF at the slow corner, so the delay into 5 pF rests on extrapolation beyond the pad's table (specification, section Budgets).
+Every output drives a 5 pF board load and every input is driven as if by a ``sg13g2_buf_4``. The outputs are ``sg13g2_IOPadOut16mA`` pads, whose largest load in the kit's I/O Liberty at the slow corner is 2.1 pF, so the delay into 5 pF rests on extrapolation beyond the pad's table (specification, section Budgets).
 
 Supplies and power
 ------------------
@@ -256,12 +256,12 @@ MBIST tests all 12 SRAMs at once over their BIST ports at the core clock, and is
      -
      -
 
-The run takes 5,380 core cycles, 38.4 us at 140 MHz, after the pipeline has drained. This is computed, not measured: March C- makes 10 accesses per word, the checkerboard pass adds a write of zero to every word in its last element, so the two passes make 21 accesses on each of the 256 words, one a cycle in ``fowey_mbist``, plus four cycles to start, enter and leave the BIST ports. The bench's ``mbist`` run checks the result but does not time it. With reads of ``STATUS`` every 5 us, the answer comes within about eight reads. MBIST passes on the routed netlist (sign-off gatesim), and ``make mbist-fault`` shows that a stuck bit in route SRAM 3 sets ``mbist_fail`` bit 11 alone (run record "Routed design and its sign-off").
+The run takes 5,380 core cycles, 38.4 us at 140 MHz, after the pipeline has drained. This is computed, not measured: March C- makes 10 accesses per word, the checkerboard pass adds a write of zero to every word in its last element, so the two passes make 21 accesses on each of the 256 words, one a cycle in ``fowey_mbist``, plus four cycles to start, enter and leave the BIST ports. The bench's ``mbist`` run checks the result but does not time it. With reads of ``STATUS`` every 5 us, the answer comes within about eight reads. MBIST passes on eco 8's final netlist (sign-off gatesim), and ``make mbist-fault`` shows that a stuck bit in route SRAM 3 sets ``mbist_fail`` bit 11 alone (run record "Sign-off of the ECO routes").
 
 Scan test
 ---------
 
-The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, and no chain mixes clock domains: seven chains are on ``core_clk``, four on ``link_clk`` and one (chain 9) on ``spi_sclk``. The pin table gives every chain's length, 766 to 785 flops and 84 on chain 9. To shift:
+The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, and no chain mixes clock domains: seven chains are on ``core_clk``, four on ``link_clk`` and one (chain 9) on ``spi_sclk``. The pin table gives every chain's length, 780 to 785 flops and 84 on chain 9. To shift:
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +281,10 @@ The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_dat
 
 A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode every reset synchronizer passes ``rst_n`` straight through and every clock gate is enabled by ``scan_en``. The tester pulses ``rst_n`` only in capture, which is timed as in mode func.
 
-``make scan-shift`` shifts a pattern through all 12 chains of the routed netlist in 1,622 cycles and passes (run record "Routed design and its sign-off"). No capture patterns have been generated, so fault coverage is not known. The earlier routed design missed hold in shift by 0.157 ns on 5 core chain heads. The scan stage now puts a delay cell ahead of each core chain's head gate (see Open items).
+``make scan-shift`` shifts a pattern through all 12 chains of eco 8's final netlist in 1,622 cycles and passes (run record "Sign-off of the ECO routes"). No capture patterns have been generated, so fault coverage is not known. The scan stage puts a delay cell ahead of each core chain's head gate, and hold in shift is met with +0.073 ns at fast.
 
-Open items
-----------
+Sign-off status
+---------------
 
 The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` on eco 8 gave SIGNOFF PASS at level ``fowey`` (run record "Sign-off of the ECO routes"):
 
@@ -310,4 +310,4 @@ The README's Status section and the pending list of the sign-off configuration (
      - pass (DRC 7,544 s, LVS 24 of 24)
      - none
 
-The run used the build of earlier sessions up to the detailed route and was not repeated from a clean checkout. The hand-off views were built from eco 8's final database and read back by ``make handoff-check``. The figures in this note not named above are those of the earlier routed design (route B).
+The run reused the stages up to the detailed route from an earlier build, whose stage hash stamps matched the committed files, and was not repeated from a clean checkout. The hand-off views were built from eco 8's final database and read back by ``make handoff-check``.

@@ -73,7 +73,7 @@ Pipeline
      - output FIFO writes
      - ``fowey_output_control``
 
-A first-row hit takes 8 cycles from the grant to the FIFO write, within the limit of 9, plus one per extra row, and the walk releases a packet at its first hit. The plan had 7 cycles. Timing after global routing added the registered grant, because the path from one port's FIFO through the priority to another port's read ran twice across the die. The SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner, so nothing but a register follows it in cycle 5. The row loop is one cycle: the next row address comes from registered state only (row counter and bucket end). Rows are read back to back to the end of the bucket, and the next packet's first row follows the last row with no bubble. A four-row bucket therefore costs four cycles, and the walk sustains 140 / 4 = 35 M packets/s against the 21 M/s of 40-bit packets that all seven ports can deliver (six links at 50 M / 21 beats plus the local port at 50 M / 6 beats).
+A first-row hit takes 7 cycles from the input FIFO read in cycle 2 to the output FIFO write in cycle 8, within the limit of 9, plus one per extra row, and the walk releases a packet at its first hit. The grant is registered because the path from one port's FIFO through the priority to another port's read crosses the die twice. The SRAM clock-to-output is 5.15 to 5.45 ns at the slow corner, so nothing but a register follows it in cycle 5. The row loop is one cycle: the next row address comes from registered state only (row counter and bucket end). Rows are read back to back to the end of the bucket, and the next packet's first row follows the last row with no bubble. A four-row bucket therefore costs four cycles, and the walk sustains 140 / 4 = 35 M packets/s against the 22.6 M/s of 40-bit packets that all seven ports can deliver (six links at 50 M / 21 beats plus the local port at 50 M / 6 beats).
 
 Lookup table
 ~~~~~~~~~~~~
@@ -156,9 +156,11 @@ Clock gates (``sg13g2_slgcp_1`` behind ``fowey_clock_gate``) sit on the FIFO ent
 Test
 ----
 
-The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head clocks about 3.7 ns after the pad edge at slow, later than the board's 2 ns of input hold, so the ECO stage puts a delay cell in front of each core chain's AND. That stage does not yet run through, so the routed layout lacks them (run record "Routed design and its sign-off"). Shift is timed with all three clocks at 20 MHz from one source. Paths between registers of different clocks end at data inputs that shift does not use, or at clock gates that ``scan_en`` holds open, so they keep their setup check and lose their hold check.
+The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head can clock up to about 3.2 ns after the pad edge at slow (the tree's insertion on eco 8), later than the board's 2 ns of input hold, so the scan stage puts a delay cell in front of each core chain's AND.
 
-``fowey_mbist`` drives the BIST ports of all 12 SRAMs at the core clock, with one idle cycle before and after ``A_BIST_EN`` changes. Each slot compares its own DOUT registers with the expected word, so only twelve fail flags run back to the register block. Software starts MBIST over SPI with the router disabled. The table is left all zero and must be reloaded. ``A_DLY`` is tied to 1 as the SRAM datasheet asks.
+Shift is timed with all three clocks at 20 MHz from one source. Paths between registers of different clocks end at data inputs that shift does not use, or at clock gates that ``scan_en`` holds open, so they keep their setup check and lose their hold check.
+
+``fowey_mbist`` drives the BIST ports of all 12 SRAMs at the core clock, with one idle cycle before and after ``A_BIST_EN`` changes. Each slot compares its own DOUT registers with the expected word, so only twelve fail flags run back to the register block. Software starts MBIST over SPI with the router disabled. The table is left all zero and must be reloaded. ``A_DLY`` is tied to 1, the setting that the kit's SRAM datasheets recommend (section Macro Interface Signal List).
 
 Floorplan
 ---------
@@ -217,12 +219,32 @@ Budgets
 IR drop
 ~~~~~~~
 
-The limit is 2% (24 mV) at 1.25 times the power-virus power, which is 1.6% at the workload's own power, the sign-off limit. A walk step reads all 12 SRAMs, 454 pJ at typical (49.6 and 26.0 pJ each), which would be 64 mW if every cycle. In the power virus the waits are at their minimum, so output control never holds the pipeline and the inputs limit the walk to about 13 M packets/s of 72-bit packets, four rows each, about 24 mW in the SRAMs. We estimate 60 to 80 mW in all, about 80 mA at 1.25 times. These figures rest on typical SRAM energies. Sign-off's power check of eco 8 reads 40.8 mW in the power virus's window (25.3 mW internal, 15.6 mW switching, 0.014 mW leakage; 8.9 mW in the SRAMs), well under the estimate, and at 1.25 times that power the worst drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` (``make ir-report``, record "Sign-off of the ECO routes").
+The limit is 2% (24 mV) at 1.25 times the power-virus power, which is 1.6% at the workload's own power, the sign-off limit. A walk step reads all 12 SRAMs, 454 pJ at typical (49.6 and 26.0 pJ each), which would be 64 mW if every cycle. In the power virus the waits are at their minimum, so output control never holds the pipeline and the inputs limit the walk to about 13 M packets/s of 72-bit packets, four rows each, about 24 mW in the SRAMs. We estimate 60 to 80 mW in all, about 80 mA at 1.25 times. These figures rest on typical SRAM energies. Sign-off's power check of eco 8 reads 40.8 mW in the power virus's window, well under the estimate. At 1.25 times that power the worst drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` (``make ir-report``, record "Sign-off of the ECO routes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the eco 8 virus-window power
+     - mW
+   * - internal
+     - 25.3
+   * - switching
+     - 15.6
+   * - leakage
+     - 0.014
+   * - of which in the SRAMs
+     - 8.9
+   * - of which in the pads
+     - 12.7
+   * - of which in the clock network
+     - 8.6
+   * - total
+     - 40.8
 
 Ports
 ~~~~~
 
-A link output must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad: clock pad and tree (under 3 ns), clock-to-output, and the 16 mA pad into 5 pF (3.4 ns at slow). Link and local inputs have 2 ns of hold from the board, and the link tree's insertion of about 1.6 ns at slow must be covered by delay on the data path. No sg13g2 output pad is rated for 5 pF at slow (16 mA: 2.1 pF), so the output pads' outside pins are held to the pads' own table range in sign-off, with the board load as the reason.
+A link output must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad: clock pad and tree (under 3 ns), clock-to-output, and the 16 mA pad into 5 pF (3.4 ns at slow). Link inputs have 2 ns of hold from the board and local inputs have none, and the link tree's insertion of about 1.6 ns at slow must be covered by delay on the data path. No sg13g2 output pad is rated for 5 pF at slow (16 mA: 2.1 pF), so the output pads' outside pins are held to the pads' own table range in sign-off, with the board load as the reason.
 
 SRAM pins need hold padding: ``A_ADDR`` has -0.74 ns setup and 0.85 ns hold at slow.
 
@@ -234,7 +256,16 @@ The testbench and the reference model are written from the interface note, indep
 Protocol model results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` checks ``murphi/link.m`` with Rumur: both ends and both directions of one link, each direction a wire of up to three beats in flight, a receive FIFO of depth 2 at each end, and up to three link or core-only resets at either end at any time after power-up. Packets are two beats long and every packet is followed by an idle beat. The run of the committed model explores 1,290,663 states in about 33 s on four threads and finds no error. It checks that no FIFO overflows, that no end holds more credits than the depth, that no packet arrives without a granted credit or is built from two packets' beats, that packets arrive in order with gaps only across a reset, that credits held plus credits and packets in flight equal the partner's granted count whenever both ends run, and that each end can always reach a packet start again. Seven cover points must be reached, so a model that stops producing traffic fails.
+``make model`` checks ``murphi/link.m`` with Rumur: both ends and both directions of one link, each direction a wire of up to three beats in flight, a receive FIFO of depth 2 at each end, and up to three link or core-only resets at either end at any time after power-up. Packets are two beats long and every packet is followed by an idle beat. The run of the committed model explores 1,290,663 states in about 33 s on four threads and finds no error. It checks these properties:
+
+- no FIFO overflows
+- no end holds more credits than the depth
+- no packet arrives without a granted credit or is built from two packets' beats
+- packets arrive in order, with gaps only across a reset
+- credits held plus credits and packets in flight equal the partner's granted count whenever both ends run
+- each end can always reach a packet start again
+
+Seven cover points must be reached, so a model that stops producing traffic fails.
 
 The model found three faults in the plan's protocol, each now a rule of the interface note:
 

@@ -116,7 +116,7 @@ Sign-off's timing checks on eco 7's final database (``signoff run signoff/fowey.
    PASS  clocks       27 of 27 items passed, 576 s
    figures: period_ns=7.14 setup_slack_ns=0.083082 hold_slack_ns=0.056428
 
-Setup is met in every mode at slow (+0.083 ns, from -0.429 ns on route C) and hold at every corner (+0.056 ns). The slack check failed only on its pending row, which is removed. The SRAM input above stays open in signoff/pending.
+Setup is met in every mode at slow (+0.083 ns, from -0.429 ns on route C) and hold at every corner (+0.056 ns). The slack check failed only on its pending row, which is removed. The SRAM input above stayed open in signoff/pending until eco 8.
 
 Eco 8 judges an SRAM input by the slew at the SRAM pin rather than at its driver. It gives a buffer to every output slower than 1.5 ns and to every net whose slew at an SRAM input exceeds 0.5 ns. ``make eco`` in a second checkout with this rule changed 554 cells (81 buffers inserted, 24 enlarged, 26 from ``repair_design`` and 18 for hold) and routed 2,456 nets again. The router reached 0 violations and 3 antenna rounds left 0 antennas, in 71 minutes, about 20 of them in passes where one worker ran alone. Its own extraction shows setup at -0.030 ns on the same clock-gate enable, hold at +0.043 ns, and no slew or capacitance pin over its limit.
 

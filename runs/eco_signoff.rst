@@ -1,7 +1,7 @@
 Sign-off of the ECO routes
 ==========================
 
-Route C was finished by the ECO of record "ECO detailed route and DRT-1010" (section Rebuffer chains and long wires) and signed off by ``make signoff``, which runs ``signoff run signoff/fowey.toml --record`` and then the project's own checks. The run used the build of earlier sessions. Every stage up to the detailed route matched the committed files by content, so make rebuilt only the ECO's result, the final database and the GDS. It was not run from a clean checkout.
+Route C was finished by the ECO of record "ECO detailed route and DRT-1010" (section Rebuffer chains and long wires) and signed off by ``make signoff``, which runs ``signoff run signoff/fowey.toml --record`` and then the project's own checks. The run reused an earlier build. Every stage up to the detailed route matched the committed files by content (make's sha256 stamps of each stage's inputs), so make rebuilt only the ECO's result, the final database and the GDS. It was not run from a clean checkout.
 
 Eco 7
 -----
@@ -78,7 +78,7 @@ Power in the power-virus window is 40.8 mW (25.3 mW internal, 15.6 mW switching,
 Eco 8
 -----
 
-Eco 8 differs from eco 7 only in the ECO's rule for SRAM inputs (record "ECO detailed route and DRT-1010", section Rebuffer chains and long wires). ``make eco`` and then ``make signoff THREADS=8`` were run in a second checkout, on a copy of the same build. Its flow, constraints, RTL, testbench, scripts and sign-off configuration are those of the commit that records this run (checked file by file after the run). That checkout has no lock folder beside it, so the run's lock check had nothing to compare (N/A). The lock was compared in the main checkout by ``signoff run signoff/fowey.toml --only lock`` (PASS, 2 of 2 items).
+Eco 8 differs from eco 7 only in the ECO's rule for SRAM inputs (record "ECO detailed route and DRT-1010", section Rebuffer chains and long wires). ``make eco`` and then ``make signoff THREADS=8`` were run in a second checkout, on a copy of the same build. Its flow, constraints, RTL, testbench, scripts and sign-off configuration are those of the commit that records this run (compared with ``diff -r`` after the run). That checkout has no lock folder beside it, so the run's lock check had nothing to compare (N/A). The lock was compared in the main checkout by ``signoff run signoff/fowey.toml --only lock`` (PASS, 2 of 2 items).
 
 .. code-block:: text
 
@@ -144,4 +144,4 @@ Every check passed, 28 in all, DRC with only the uncounted Pad.fR markers where 
 
 ``make handoff`` and ``make handoff-check`` (PASS) were run on the same final database, and ``make pins`` gave the committed pin table unchanged.
 
-What was not done: the run was not repeated from a clean checkout, so the stages up to the detailed route come from the build of earlier sessions (their inputs match the committed files by content), and ``signoff run --release`` was not run.
+What was not done: the run was not repeated from a clean checkout, so the stages up to the detailed route come from an earlier build (their inputs match the committed files by their sha256 stamps), and ``signoff run --release`` was not run.

@@ -45,7 +45,7 @@ The remaining setup misses are the carry of the register block's 32-bit packet c
    -0.4287 Startpoint: u_core.u_registers.packet_count[0]$_DFF_PN0_ -> Endpoint: u_core.u_registers.packet_count[12]$_DFF_PN0_
    -0.1853 Startpoint: u_core.u_registers.packet_count[0]$_DFF_PN0_ -> Endpoint: u_core.u_registers.packet_count[10]$_DFF_PN0_
 
-The worst of them runs through 38 ``rebuffer`` cells in series, about 4 ns of the path, that the setup repair of the global route repair stage strung along the carry: the trap that ``remove_rebuffer_chains`` (``flow/stage.tcl``) already answers after the clock tree. The global route repair stage does not call it, since removing buffers inside an incremental route leaves the merged nets without routed parasitics (noted in ``flow/route.tcl``). Two ways remain to be tried at global route: setup repair there without buffering (sizing, swapping and cloning only, as the ECO does), or the chains taken out after the incremental route ends and the merged nets routed in one more incremental round. Either needs the route, the ECO and the sign-off again, which did not fit in this session. The 3 slew pins and the 1 capacitance pin are within 8% of their limits; the ECO repairs with 10% margins on its own extraction, and these ended just over.
+The worst of them runs through 38 ``rebuffer`` cells in series, about 4 ns of the path, that the setup repair of the global route repair stage strung along the carry: the trap that ``remove_rebuffer_chains`` (``flow/stage.tcl``) already answers after the clock tree. The global route repair stage does not call it, since removing buffers inside an incremental route leaves the merged nets without routed parasitics (noted in ``flow/route.tcl``). Two ways remain to be tried at global route: setup repair there without buffering (sizing, swapping and cloning only, as the ECO does), or the chains taken out after the incremental route ends and the merged nets routed in one more incremental round. Either needs the route, the ECO and the sign-off again, which did not fit in the time of that run. The 3 slew pins and the 1 capacitance pin are within 8% of their limits; the ECO repairs with 10% margins on its own extraction, and these ended just over.
 
 The project's own checks on the same final database all pass: ``make clock-report`` (above), ``make scan-shift`` (12 chains, 1,622 shift cycles), ``make xcheck-netlist``, ``make check-floorplan``, ``make utilization`` (56.4%, 52,967 cells) and ``make pins``.
 

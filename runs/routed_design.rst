@@ -102,7 +102,7 @@ What follows
 - Raise the flow's wire capacitance to what extraction gives on long wires, so that placement and global-route repair buffer them, and register the table read-back between the walk and the register block if the path still misses (an RTL change with this record as its reason).
 - Balance the clock leaves again on routed parasitics: the tree read 3.105 ns and 0.216 ns on placement parasitics and 3.707 ns and 0.836 ns routed.
 - Metal2 coverage over the SRAM block, and the ring offset of 7 um that keeps TopMetal2 straps clear of the ring on any core size.
-- ``make signoff`` from a clean checkout has not been run in one piece this session; each of its steps was run as above.
+- ``make signoff`` from a clean checkout has not been run in one piece for this design; each of its steps was run as above.
 
 DRC run time
 ------------

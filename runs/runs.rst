@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Timing is setup in mode ``func`` at the slow corner with 5% derates and ideal clocks until the tree is built. Area is cells and SRAMs over the core. The records hold the details.
+The table has one row for each run that decided something. Timing is setup in mode ``func`` at the slow corner with 5% derates and ideal clocks until the tree is built. Area is cells and SRAMs over the core. The records hold the details.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ One row a run that decided something. Timing is setup in mode ``func`` at the sl
      - not run
      - not measured
      - Routing corridor through the SRAM block
-   * - place 7
+   * - place 9
      - detailed placement, 1,800 um core
      - -0.006
      - not measured
