@@ -201,12 +201,12 @@ SRAM block
 
 The SRAMs stand in the middle of the core as three face-to-face pairs of strips. A strip is ``u_key`` beside ``u_route`` of one slot, 784 + 417 = 1,201 um plus a 100 um routing corridor between them. The lower strip of each pair is flipped so that both pin edges face a 100 um logic channel, which holds the DOUT registers, compares and address drivers of those two slots. Pairs stand back to back with a 20 um gap, so the block is 1,301 by 3 x (2 x 118.8 + 100) + 2 x 20 = 1,053 um.
 
-The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a strip, so nothing crosses the block from north to south except through gaps. With the plan's 10 um gap between the key and route SRAMs, the buses between the three channels and between the north and south port logic went round the block ends. A global route of that floorplan with no extra iterations left 46,570 gcells in overflow over the block, and a routed wire round it had a 3 ns slew. More router iterations with looser layer adjustments cleared that overflow too, so the corridor buys routing and timing margin rather than routability alone. The corridor takes no cells, so its Metal2 and Metal4 tracks serve those buses alone. The run records give both routes. The walk controller and the priority logic sit in the middle channel near the address pins. Port logic sits beside its pads: links 0 and 1 east of the block, 2 and 3 west, 4 and 5 south with SPI, MBIST and the reset logic, and the local port, arbiter and output control north.
+The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a strip, so nothing crosses the block from north to south except through gaps. The 100 um corridor between the key and route SRAMs carries the buses between the three channels and between the north and south port logic, which would otherwise go round the block ends with slews of about 3 ns (record "Routing corridor through the SRAM block"). The corridor takes no cells, so its Metal2 and Metal4 tracks serve those buses alone. The walk controller and the priority logic sit in the middle channel near the address pins. Port logic sits beside its pads: links 0 and 1 east of the block, 2 and 3 west, 4 and 5 south with SPI, MBIST and the reset logic, and the local port, arbiter and output control north.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script: large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points, ``core_clk`` to the three channels and the bands around the block, ``link_clk`` to the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. Each clock gate is placed at the median of its registers, so its branch is short and the long wire, if any, carries its enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns. On the routed and extracted final database of eco 8 the latest register is at 3.206 ns and the skew is 0.521 ns at slow (``make clock-report``, record "Sign-off of the ECO routes").
+The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script, with large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points. The ``core_clk`` trunk reaches the three channels and the bands around the block, and the ``link_clk`` trunk the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. Each clock gate is placed at the median of its registers, so its branch is short and the long wire, if any, carries its enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns. On the routed and extracted final database of eco 8 the latest register is at 3.206 ns and the skew is 0.521 ns at slow (``make clock-report``, record "Sign-off of the ECO routes").
 
 Power grid
 ~~~~~~~~~~
