@@ -144,4 +144,16 @@ Every check passed, 28 in all, DRC with only the uncounted Pad.fR markers where 
 
 ``make handoff`` and ``make handoff-check`` (PASS) were run on the same final database, and ``make pins`` gave the committed pin table unchanged.
 
-What was not done: the run was not repeated from a clean checkout, so the stages up to the detailed route come from an earlier build (their inputs match the committed files by their sha256 stamps), and ``signoff run --release`` was not run.
+The release bars were then tried on the same build in the main checkout (commit 34f630e, whose flow, constraints, RTL, bench and sign-off configuration are eco 8's): ``signoff run signoff/fowey.toml -j 4 --release --out build/signoff/release_preview`` gave SIGNOFF PASS with 30 checks in 48 minutes. At a release the kit's extra DRC rules are left out for a design of over 10,000 cells (drc 2,519 s), and the extra bench does not count for mutants, which still passed with survivors 9, 20 and 90 noted. The record check found the run's 19 figures within 2% of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2519 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2818 s
+   PASS  lvs          24 of 24 items passed, 2885 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fowey: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+What was not done: the run was not repeated from a clean checkout, so the stages up to the detailed route come from an earlier build (their inputs match the committed files by their sha256 stamps).

@@ -330,3 +330,12 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (drc)
      - 56.4%
      - Sign-off of the ECO routes
+   * - release bars on eco 8
+     - ``signoff run --release`` on eco 8 in the main checkout: SIGNOFF PASS, 30 checks
+     - +0.061
+     - 0
+     - +0.073
+     - not run
+     - 0 (drc without the extra rules)
+     - 56.4%
+     - Sign-off of the ECO routes
