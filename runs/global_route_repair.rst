@@ -37,3 +37,52 @@ Result
    grt_repair     setup WNS  -0.928 TNS   -14.030 (52) hold WNS   0.050 TNS     0.000 (0) cells 52757 antennas 14 electrical 9
 
 The electrical rounds took the 228 pins over their limits (284 with the pads' board load counted) to 8 in one round; the next found 9 and ended the loop. The setup repair took -1.847 ns to -0.928 ns (52 endpoints) and hold stayed met at every corner. The stage took 7 minutes. Its incremental route warned of congestion (GRT-0115) without a count; the detailed route followed from this database.
+
+Where the rebuffer chains come from
+-----------------------------------
+
+The ECO removes chained ``rebuffer`` cells (record "ECO detailed route and DRT-1010"), and earlier records put them on this stage. Counting them in each database of the eco 8 build shows that most come from the repair inside the global route stage (``flow/route.tcl``, step global), which uses the same setup sequence with buffering:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``rebuffer`` cells
+     - fed by another ``rebuffer``
+   * - ``6_cts.odb``
+     - 2
+     - 0
+   * - ``7_grt.odb``
+     - 215
+     - 103
+   * - ``7_grt_repair.odb``
+     - 247
+     - 117
+
+Two trials on copies of that build, with both stages' scripts changed only in the setup sequence (``sizeup,swap,clone``, no ``buffer``) and run on four threads instead of eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``grt`` setup
+     - ``grt_repair`` setup
+     - ``grt_repair`` hold
+     - ``rebuffer`` cells
+   * - as built (eco 8 chain)
+     - -5.163, TNS -124.6 (378)
+     - -0.928, TNS -14.0 (52)
+     - +0.050
+     - 247
+   * - no buffering in ``grt_repair`` alone, from the same ``7_grt.odb``
+     - -5.163, TNS -124.6 (378)
+     - -0.783, TNS -3.2 (45)
+     - +0.050
+     - 215
+   * - no buffering in either stage, from ``6_cts.odb``
+     - -8.017, TNS -582.8 (587)
+     - -1.146, TNS -86.1 (233)
+     - -0.164
+     - 2
+
+Without buffering in the global route stage, sizing alone leaves the long detours round the SRAM block slow, and its hold repair then meets routes that the incremental route changes (357 hold endpoints after the stage). So that stage keeps its buffering and the ECO keeps removing the chains on the routed database. Leaving buffering out of this stage alone is better on every figure at global route and adds no chain. It changes every later stage, so it waits for the next full build and sign-off and is not in this flow.

@@ -339,3 +339,21 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (drc without the extra rules)
      - 56.4%
      - Sign-off of the ECO routes
+   * - grt trial A
+     - global route repair stage without buffering in its setup repair, from eco 8's ``7_grt.odb`` (4 threads)
+     - -0.783
+     - -3.2
+     - +0.050
+     - 0
+     - not run
+     - not measured
+     - Global route repair (section Where the rebuffer chains come from)
+   * - grt trial B
+     - global route and its repair stage both without buffering, from eco 8's ``6_cts.odb`` (4 threads)
+     - -1.146
+     - -86.1
+     - -0.164
+     - 0
+     - not run
+     - not measured
+     - Global route repair (section Where the rebuffer chains come from)
