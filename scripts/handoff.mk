@@ -41,3 +41,15 @@ handoff-reports:
 	  --commit $$(git rev-parse --short HEAD) > $(HANDOFF_REPORTS)/summary.rst
 
 SUMMARY_RUN ?= make signoff
+
+# LAYOUT PICTURE
+# Metal1 to Metal5 and the seal ring of the final GDS, as runs/layout.png shows it.
+LAYOUT_GDS ?= $(FOWEY_BUILD)/final.gds
+LAYOUT_PICTURE ?= $(FOWEY_BUILD)/reports/layout.png
+
+.PHONY: layout-picture
+layout-picture:
+	@test -f $(LAYOUT_GDS) || { echo "layout-picture: no $(LAYOUT_GDS)"; exit 1; }
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	klayout -zz -r flow/route_picture.py -rd gds_file=$(LAYOUT_GDS) -rd out_file=$(LAYOUT_PICTURE) -rd width=1000
+	@test -s $(LAYOUT_PICTURE)
