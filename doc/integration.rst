@@ -3,7 +3,7 @@ Fowey-MCR integration notes
 
 Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
 
-``make signoff`` on eco 8 gave SIGNOFF PASS, but it was not run from a clean checkout, so release 1.0 is not declared (see Open items).
+These notes describe release 1.0, commit a51976f, which ``make signoff`` signed off from a clean checkout (run record "Release 1.0"). What is open at the release is listed under Sign-off status.
 
 Hand-off views
 --------------
@@ -57,7 +57,7 @@ The models and parasitics use these corners of the kit:
      - 3.6 V
      - -40 C (SRAMs -55 C)
 
-The read-back links ``fowey.v`` against the kit's cell, pad and SRAM libraries, reads the abstract and the three models, and reads each corner's parasitics. On the views of eco 8 (run record "Sign-off of the ECO routes") it passes with no read warning and no partly annotated net. At every corner 64 drivers have no parasitics, and the check accepts them by kind:
+The read-back links ``fowey.v`` against the kit's cell, pad and SRAM libraries, reads the abstract and the three models, and reads each corner's parasitics. On the views of release 1.0 (run record "Release 1.0") it passes with no read warning and no partly annotated net. At every corner 64 drivers have no parasitics, and the check accepts them by kind:
 
 - 63 port nets, which join a pad to its bond pad by abutment and have no wire
 - 1 output that drives no load
@@ -119,7 +119,7 @@ Supplies and power
      - 2 each
      - one pair on the east edge and one on the west edge
 
-The core pads feed a TopMetal1 and TopMetal2 ring round the core. The sign-off power check of eco 8 reads 40.8 mW in the power virus's window, in which every input is saturated with 72-bit packets that each walk a four-row bucket, 12.7 mW of it in the pads (run record "Sign-off of the ECO routes"). At 1.25 times that power, the worst static drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` against 24 mV (same record, ``make ir-report``).
+The core pads feed a TopMetal1 and TopMetal2 ring round the core. The sign-off power check of release 1.0 reads 40.8 mW in the power virus's window, in which every input is saturated with 72-bit packets that each walk a four-row bucket, 12.7 mW of it in the pads (run record "Release 1.0"). At 1.25 times that power, the worst static drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` against 24 mV (same record, ``make ir-report``).
 
 Power-up and resets
 -------------------
@@ -256,7 +256,7 @@ MBIST tests all 12 SRAMs at once over their BIST ports at the core clock, and is
      -
      -
 
-The run takes 5,380 core cycles, 38.4 us at 140 MHz, after the pipeline has drained. This is computed, not measured: March C- makes 10 accesses per word, the checkerboard pass adds a write of zero to every word in its last element, so the two passes make 21 accesses on each of the 256 words, one a cycle in ``fowey_mbist``, plus four cycles to start, enter and leave the BIST ports. The bench's ``mbist`` run checks the result but does not time it. With reads of ``STATUS`` every 5 us, the answer comes within about eight reads. MBIST passes on eco 8's final netlist (sign-off gatesim), and ``make mbist-fault`` shows that a stuck bit in route SRAM 3 sets ``mbist_fail`` bit 11 alone (run record "Sign-off of the ECO routes").
+The run takes 5,380 core cycles, 38.4 us at 140 MHz, after the pipeline has drained. This is computed, not measured: March C- makes 10 accesses per word, the checkerboard pass adds a write of zero to every word in its last element, so the two passes make 21 accesses on each of the 256 words, one a cycle in ``fowey_mbist``, plus four cycles to start, enter and leave the BIST ports. The bench's ``mbist`` run checks the result but does not time it. With reads of ``STATUS`` every 5 us, the answer comes within about eight reads. MBIST passes on the release's final netlist (sign-off gatesim), and ``make mbist-fault`` shows that a stuck bit in route SRAM 3 sets ``mbist_fail`` bit 11 alone (run record "Release 1.0").
 
 Scan test
 ---------
@@ -281,12 +281,12 @@ The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_dat
 
 A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode every reset synchronizer passes ``rst_n`` straight through and every clock gate is enabled by ``scan_en``. The tester pulses ``rst_n`` only in capture, which is timed as in mode func.
 
-``make scan-shift`` shifts a pattern through all 12 chains of eco 8's final netlist in 1,622 cycles and passes (run record "Sign-off of the ECO routes"). No capture patterns have been generated, so fault coverage is not known. The scan stage puts a delay cell ahead of each core chain's head gate, and hold in shift is met with +0.073 ns at fast.
+``make scan-shift`` shifts a pattern through all 12 chains of the release's final netlist in 1,622 cycles and passes (run record "Release 1.0"). No capture patterns have been generated, so fault coverage is not known. The scan stage puts a delay cell ahead of each core chain's head gate, and hold in shift is met with +0.073 ns at fast.
 
 Sign-off status
 ---------------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` on eco 8 gave SIGNOFF PASS at level ``fowey`` (run record "Sign-off of the ECO routes"):
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` of release 1.0 on a clean checkout gave SIGNOFF PASS at level ``fowey`` (run record "Release 1.0"):
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,13 @@ The README's Status section and the pending list of the sign-off configuration (
      - insertion 3.206 ns against 3.5 ns, skew 0.521 ns against 0.6 ns
      - internal only, the IO budgets count from the pad
    * - DRC and LVS
-     - pass (DRC 7,544 s, LVS 24 of 24)
+     - pass (DRC 6,367 s with the kit's extra rules, LVS 24 of 24)
      - none
 
-The run reused the stages up to the detailed route from an earlier build, whose stage hash stamps matched the committed files, and was not repeated from a clean checkout. The hand-off views were built from eco 8's final database and read back by ``make handoff-check``.
+The run built every stage from the committed files. The hand-off views were built from the release's final database and read back by ``make handoff-check`` (pass).
+
+Open at the release:
+
+- No scan capture patterns have been generated, so the fault coverage of the scan chains is not known.
+- Mutants 20, 90 and 103 of sign-off's mutation check survive, within its bars (run record "Mutant survivors").
+- No request can reach the core in the first core cycle after the router reset ends, so the bench's access after that reset is made at the earliest time the pins allow. The item stands in ``signoff/pending``.

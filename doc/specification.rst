@@ -156,7 +156,7 @@ Clock gates (``sg13g2_slgcp_1`` behind ``fowey_clock_gate``) sit on the FIFO ent
 Test
 ----
 
-The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head can clock up to about 3.2 ns after the pad edge at slow (the tree's insertion on eco 8), later than the board's 2 ns of input hold, so the scan stage puts a delay cell in front of each core chain's AND.
+The design has full scan. There are twelve chains, from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, stitched by placement. A chain never mixes clock domains (seven core, four link, one SPI), so no lockup latch is needed. In test mode every clock gate is enabled by ``scan_en``, every reset synchronizer passes ``rst_n`` straight through, and the link transmit data pads carry the chain outputs. Each chain's receive pad reaches its first flop through an AND with ``test_mode``, so in the functional modes no board input reaches another domain's scan input. A core-domain chain head can clock up to about 3.2 ns after the pad edge at slow (the tree's insertion in release 1.0), later than the board's 2 ns of input hold, so the scan stage puts a delay cell in front of each core chain's AND.
 
 Shift is timed with all three clocks at 20 MHz from one source. Paths between registers of different clocks end at data inputs that shift does not use, or at clock gates that ``scan_en`` holds open, so they keep their setup check and lose their hold check.
 
@@ -168,7 +168,7 @@ Floorplan
 Area
 ~~~~
 
-The 12 SRAMs cover 6 x 93,181 + 6 x 49,489 = 856,000 um\ :sup:`2`. The planned 8,550 flops, as ``sg13g2_sdfrbp_1`` scan flops of 69 um\ :sup:`2`, cover 590,000 um\ :sup:`2`, and about 24,000 other cells about 260,000 um\ :sup:`2`, so about 0.85 mm\ :sup:`2` of standard cells. At 53% utilization the core is (0.856 + 0.85) / 0.53 = 3.22 mm\ :sup:`2`, about 1.80 mm square. Placement adds buffers and repairs to the synthesized netlist, so the core is sized for 53% of the placed design: 1,800 by 1,795.5 um, whole rows, at RTL freeze (run record "RTL freeze"). The final database of eco 8 holds 52,951 cells at 56.4% utilization, with 966,000 um\ :sup:`2` of standard cells (record "Sign-off of the ECO routes").
+The 12 SRAMs cover 6 x 93,181 + 6 x 49,489 = 856,000 um\ :sup:`2`. The planned 8,550 flops, as ``sg13g2_sdfrbp_1`` scan flops of 69 um\ :sup:`2`, cover 590,000 um\ :sup:`2`, and about 24,000 other cells about 260,000 um\ :sup:`2`, so about 0.85 mm\ :sup:`2` of standard cells. At 53% utilization the core is (0.856 + 0.85) / 0.53 = 3.22 mm\ :sup:`2`, about 1.80 mm square. Placement adds buffers and repairs to the synthesized netlist, so the core is sized for 53% of the placed design: 1,800 by 1,795.5 um, whole rows, at RTL freeze (run record "RTL freeze"). The final database of release 1.0 holds 52,951 cells at 56.4% utilization, with 966,000 um\ :sup:`2` of standard cells (record "Release 1.0").
 
 Pad ring
 ~~~~~~~~
@@ -206,7 +206,7 @@ The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a s
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script, with large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points. The ``core_clk`` trunk reaches the three channels and the bands around the block, and the ``link_clk`` trunk the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. Each clock gate is placed at the median of its registers, so its branch is short and the long wire, if any, carries its enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns. On the routed and extracted final database of eco 8 the latest register is at 3.206 ns and the skew is 0.521 ns at slow (``make clock-report``, record "Sign-off of the ECO routes").
+The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script, with large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points. The ``core_clk`` trunk reaches the three channels and the bands around the block, and the ``link_clk`` trunk the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. Each clock gate is placed at the median of its registers, so its branch is short and the long wire, if any, carries its enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns. On the routed and extracted final database of release 1.0 the latest register is at 3.206 ns and the skew is 0.521 ns at slow (``make clock-report``, record "Release 1.0").
 
 Power grid
 ~~~~~~~~~~
@@ -219,12 +219,12 @@ Budgets
 IR drop
 ~~~~~~~
 
-The limit is 2% (24 mV) at 1.25 times the power-virus power, which is 1.6% at the workload's own power, the sign-off limit. A walk step reads all 12 SRAMs, 454 pJ at typical (49.6 and 26.0 pJ each), which would be 64 mW if every cycle. In the power virus the waits are at their minimum, so output control never holds the pipeline and the inputs limit the walk to about 13 M packets/s of 72-bit packets, four rows each, about 24 mW in the SRAMs. We estimate 60 to 80 mW in all, about 80 mA at 1.25 times. These figures rest on typical SRAM energies. Sign-off's power check of eco 8 reads 40.8 mW in the power virus's window, well under the estimate. At 1.25 times that power the worst drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` (``make ir-report``, record "Sign-off of the ECO routes").
+The limit is 2% (24 mV) at 1.25 times the power-virus power, which is 1.6% at the workload's own power, the sign-off limit. A walk step reads all 12 SRAMs, 454 pJ at typical (49.6 and 26.0 pJ each), which would be 64 mW if every cycle. In the power virus the waits are at their minimum, so output control never holds the pipeline and the inputs limit the walk to about 13 M packets/s of 72-bit packets, four rows each, about 24 mW in the SRAMs. We estimate 60 to 80 mW in all, about 80 mA at 1.25 times. These figures rest on typical SRAM energies. Sign-off's power check of release 1.0 reads 40.8 mW in the power virus's window, well under the estimate. At 1.25 times that power the worst drop is 3.39 mV on ``VDD`` and 2.92 mV on ``VSS`` (``make ir-report``, record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the eco 8 virus-window power
+   * - Part of the release 1.0 virus-window power
      - mW
    * - internal
      - 25.3

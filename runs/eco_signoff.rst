@@ -138,7 +138,7 @@ Every check passed, 28 in all, DRC with only the uncounted Pad.fR markers where 
    * - ``make mbist-fault``
      - the stuck-bit SRAM model is reported by STATUS bit 11 alone
    * - ``make ir-report``
-     - 3.39 mV on VDD at (1265.0, 903.4) um, 2.92 mV on VSS at (1263.8, 899.6) um, at 1.25 times the workload power (limit 24 mV); maps runs/ir_vdd_eco8.png and runs/ir_vss_eco8.png
+     - 3.39 mV on VDD at (1265.0, 903.4) um, 2.92 mV on VSS at (1263.8, 899.6) um, at 1.25 times the workload power (limit 24 mV); maps runs/ir_vdd_release.png and runs/ir_vss_release.png, which release 1.0 reproduced byte for byte
    * - ``make utilization``
      - 56.4%, 52,951 cells
 

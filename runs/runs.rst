@@ -339,6 +339,15 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (drc without the extra rules)
      - 56.4%
      - Sign-off of the ECO routes
+   * - release 1.0
+     - ``make signoff`` on a clean checkout of a51976f: SIGNOFF PASS, 29 checks, own checks pass
+     - +0.061
+     - 0
+     - +0.073
+     - not run
+     - 0 (drc)
+     - 56.4%
+     - Release 1.0
    * - release 1.0 bars
      - clean checkout of a51976f, built to GDS, then ``signoff run --release``: SIGNOFF PASS, 30 checks
      - +0.061
