@@ -32,6 +32,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/handoff.mk
+include scripts/atpg/atpg.mk
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the globally placed database.
@@ -40,10 +41,14 @@ early: build/fowey/4_gpl.odb
 
 # SIGN-OFF
 # Everything from the committed files to GDS, then the whole sign-off, which records its figures in
-# runs/signoff.csv, and the project's own checks. A check that fails stops nothing after it, and the target fails at
-# the end if any did.
+# runs/signoff.csv, and the project's own checks. The production test program and its proof on the final netlist
+# run beside the sign-off command. A check that fails stops nothing after it, and the target fails
+# at the end if any did.
 signoff: gds
 	@failed=0; \
+	mkdir -p build/atpg; \
+	{ $(MAKE) atpg && $(MAKE) atpg-sim; } > build/atpg/signoff.log 2>&1 & \
+	test_program=$$!; \
 	$(SIGNOFF) --record --out build/signoff/fowey || failed=1; \
 	$(MAKE) clock-report CLOCK_DB=build/fowey/final.odb || failed=1; \
 	$(MAKE) scan-shift SCAN_ODB=build/fowey/final.odb || failed=1; \
@@ -53,6 +58,8 @@ signoff: gds
 	$(MAKE) mbist-fault || failed=1; \
 	$(MAKE) ir-report || failed=1; \
 	$(MAKE) utilization CHECKS_ODB=build/fowey/final.odb || failed=1; \
+	wait $$test_program || { failed=1; echo "production test program FAIL, see build/atpg/signoff.log"; }; \
+	grep -E "^atpg|^atpg-sim" build/atpg/signoff.log; \
 	test $$failed -eq 0
 
 clean:

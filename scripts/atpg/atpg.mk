@@ -1,0 +1,43 @@
+# FAULT SIMULATOR
+build/atpg/libfsim.so: scripts/atpg/fsim.cpp
+	mkdir -p build/atpg
+	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+
+# PRODUCTION TEST PATTERNS
+# Stuck-at patterns for the final netlist, and their proof on it. The SAT solver comes from PyPI into a
+# virtual environment of the build, pinned in scripts/atpg/requirements.txt.
+ATPG_BUILD := build/atpg
+ATPG_NETLIST ?= $(FOWEY_BUILD)/final.v
+ATPG_CHAINS ?= $(FOWEY_BUILD)/scan_chains.txt
+ATPG_OUT ?= $(ATPG_BUILD)/final
+ATPG_THREADS ?= 8
+ATPG_SEED ?= 1
+ATPG_PYTHON := $(ATPG_BUILD)/venv/bin/python
+ATPG_SOURCES := $(wildcard scripts/atpg/*.py) scripts/atpg/fsim.cpp scripts/atpg/requirements.txt
+ATPG_SIM_OUT ?= $(ATPG_BUILD)/sim
+
+.PHONY: atpg atpg-sim atpg-test
+
+$(ATPG_BUILD)/venv/stamp: scripts/atpg/requirements.txt
+	rm -rf $(ATPG_BUILD)/venv
+	python3 -m venv --system-site-packages $(ATPG_BUILD)/venv
+	$(ATPG_PYTHON) -m pip install --quiet --disable-pip-version-check -r scripts/atpg/requirements.txt
+	touch $@
+
+$(ATPG_OUT)/hash.sha: $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_SOURCES) FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "seed $(ATPG_SEED) threads $(ATPG_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ATPG_OUT)/summary.json: $(ATPG_OUT)/hash.sha $(ATPG_BUILD)/libfsim.so $(ATPG_BUILD)/venv/stamp
+	rm -f $@
+	$(ATPG_PYTHON) scripts/atpg/atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --out $(ATPG_OUT) \
+	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --library $(ATPG_BUILD)/libfsim.so 2>&1 | tee $(ATPG_OUT)/atpg.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+atpg: $(ATPG_OUT)/summary.json
+	python3 scripts/atpg/report.py --out $(ATPG_OUT) --minimum 98.0
+
+atpg-test: $(ATPG_BUILD)/libfsim.so $(ATPG_BUILD)/venv/stamp
+	FSIM_LIBRARY=$(abspath $(ATPG_BUILD)/libfsim.so) $(ATPG_PYTHON) -m unittest -v \
+	  tests.test_fsim tests.test_atpg tests.test_apply tests.test_miter tests.test_readback tests.test_ir_report
