@@ -41,3 +41,35 @@ atpg: $(ATPG_OUT)/summary.json
 atpg-test: $(ATPG_BUILD)/libfsim.so $(ATPG_BUILD)/venv/stamp
 	FSIM_LIBRARY=$(abspath $(ATPG_BUILD)/libfsim.so) $(ATPG_PYTHON) -m unittest -v \
 	  tests.test_fsim tests.test_atpg tests.test_apply tests.test_miter tests.test_readback tests.test_ir_report
+
+# PROOF ON THE NETLIST
+# Every pattern through the pads in Verilator, two windows in four-state Icarus (the chain test with the first
+# captures, and the reset patterns at the end), seeded samples of each credited group injected one at a time, the
+# SPI read-back and MBIST with their own samples, and the removed classes proved again by a miter. Each step runs
+# even if one before it failed, and the target fails at the end if any did.
+ATPG_SAMPLE ?= 8
+ATPG_KNOWN ?= scan_in_gate_link0_0/A/0
+
+atpg-sim: $(ATPG_OUT)/summary.json
+	@mkdir -p $(ATPG_SIM_OUT); failed=0; start=$$SECONDS; \
+	patterns=$$(grep -c '^Ann {\* pattern' $(ATPG_OUT)/patterns.stil); \
+	python3 scripts/atpg/sample.py --faults $(ATPG_OUT)/faults.tsv --trees $(ATPG_OUT)/trees.tsv \
+	  --size $(ATPG_SAMPLE) --seed $(ATPG_SEED) --out $(ATPG_SIM_OUT)/inject.tsv || failed=1; \
+	injected=$$(($$(grep -c '' $(ATPG_SIM_OUT)/inject.tsv) - 2)); \
+	python3 scripts/atpg/apply.py --netlist $(ATPG_NETLIST) --patterns $(ATPG_OUT)/patterns.stil \
+	  --out $(ATPG_SIM_OUT)/verilator --threads 4 || failed=1; \
+	python3 scripts/atpg/apply.py --netlist $(ATPG_NETLIST) --patterns $(ATPG_OUT)/patterns.stil \
+	  --out $(ATPG_SIM_OUT)/icarus_first --simulator icarus --first 0 --count 4 || failed=1; \
+	python3 scripts/atpg/apply.py --netlist $(ATPG_NETLIST) --patterns $(ATPG_OUT)/patterns.stil \
+	  --out $(ATPG_SIM_OUT)/icarus_last --simulator icarus --first $$(($$patterns - 3)) --count 3 || failed=1; \
+	python3 scripts/atpg/apply.py --netlist $(ATPG_NETLIST) --patterns $(ATPG_OUT)/patterns.stil \
+	  --out $(ATPG_SIM_OUT)/inject --faults $(ATPG_SIM_OUT)/inject.tsv --fault-index 0-$$injected --threads 4 \
+	  || failed=1; \
+	python3 scripts/atpg/readback.py --netlist $(ATPG_NETLIST) --faults $(ATPG_OUT)/faults.tsv \
+	  --sample $(ATPG_SAMPLE) --seed $(ATPG_SEED) --out $(ATPG_SIM_OUT)/readback --jobs 4 || failed=1; \
+	python3 scripts/atpg/miter.py --netlist $(ATPG_NETLIST) --faults $(ATPG_OUT)/faults.tsv \
+	  --sample $(ATPG_SAMPLE) --seed $(ATPG_SEED) --out $(ATPG_SIM_OUT)/miter --jobs 4 \
+	  --known-detectable $(ATPG_KNOWN) || failed=1; \
+	echo "atpg-sim: $$((SECONDS - start)) s"; \
+	if [ $$failed -ne 0 ]; then echo "atpg-sim FAIL"; exit 1; fi; \
+	echo "atpg-sim PASS"

@@ -121,8 +121,8 @@ class Generator:
             found = self.simulate(values, kinds, parts)
             total += found
             blocks += 1
-            quiet = quiet + 1 if found < self.args.random_stop else 0
-            if quiet >= 3:
+            quiet = quiet + 1 if found < self.args.random_stop * len(self.targets) else 0
+            if quiet >= 2:
                 break
         log(f"random: {blocks} blocks of 64, {total} collapsed faults detected, {len(self.patterns)} patterns kept "
             f"({self.elapsed()})")
@@ -447,7 +447,8 @@ def main():
     parser.add_argument("--budget", type=int, default=20000, help="SAT conflicts per fault and kind")
     parser.add_argument("--round", type=int, default=512, help="faults solved together before simulation")
     parser.add_argument("--random-blocks", type=int, default=200)
-    parser.add_argument("--random-stop", type=int, default=16, help="new detections below which a block is quiet")
+    parser.add_argument("--random-stop", type=float, default=0.001,
+                        help="fraction of the collapsed faults below which a block's detections are few")
     parser.add_argument("--library", type=Path, default=None)
     args = parser.parse_args()
     for path in (args.netlist, args.chains):

@@ -135,6 +135,12 @@ class Frames:
             nodes.append(node)
             kinds.append(1 << RELAXED)
             self.observe_names.append(("sram", f"{instance}/{pin}"))
+        # A redundancy proof sees every flop and clock gate input itself, not only what the flop captures, so it
+        # never leans on a clock gate or a reset to hide a difference.
+        for node in model.sequential_pins:
+            nodes.append(node)
+            kinds.append(1 << RELAXED)
+            self.observe_names.append(("pin", model.name[node]))
         self.observe_nodes = np.array(nodes, dtype=np.int32)
         self.observe_kinds = np.array(kinds, dtype=np.uint32)
 

@@ -38,6 +38,7 @@ class Model:
         self.sram_pins = []          # (instance, pin, proto node, "functional"/"bist")
         self.sram_outputs = []       # proto nodes of SRAM data outputs
         self.flops = []              # dicts: instance, state, cap, clock port, edge
+        self.sequential_pins = []    # input pins of flops and clock gates
         self.inputs = {}             # port -> proto node
         self.outputs = {}            # port -> proto node of the pad's core pin
         self._build()
@@ -228,6 +229,8 @@ class Model:
                     or (cell.clock_gate and pin == cell.clock_gate["clock"][0]))
                 pins[pin] = branch(name, pin, connections, clock)
                 self.sites.append((name, pin, pins[pin], "in"))
+            if cell.flop or cell.clock_gate:
+                self.sequential_pins += list(pins.values())
             if cell.flop:
                 self._flop(name, cell, connections, pins, output_node, resolve)
             elif cell.clock_gate:
@@ -341,6 +344,7 @@ class Model:
         self.sites = [(instance, pin, remap(node), side) for instance, pin, node, side in self.sites]
         self.sram_pins = [(instance, pin, remap(node), port) for instance, pin, node, port in self.sram_pins]
         self.sram_outputs = [remap(node) for node in self.sram_outputs]
+        self.sequential_pins = [remap(node) for node in self.sequential_pins]
         for flop in self.flops:
             for key in ("state", "capture", "scan_in", "data", "scan_enable"):
                 if flop[key] is not None:

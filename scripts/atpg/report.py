@@ -6,12 +6,12 @@ from pathlib import Path
 
 PARTS = [("chain", "chain test"), ("capture", "capture patterns"), ("reset", "reset patterns"),
          ("spi", "SPI table read-back"), ("mbist", "MBIST")]
-REMOVED = [("unused", "no path from the pin to any observed point (flop, output pad or SRAM input)"),
+REMOVED = [("unused", "no path from the pin to any flop or clock gate input, output pad or SRAM input"),
            ("tied", "the pin is constant at the stuck value with test_mode = 1"),
            ("blocked", "every path to an observed point passes a gate held at its controlling value by "
                        "test_mode = 1"),
-           ("redundant", "no input and state assignment with test_mode = 1 shows the fault at any flop, "
-                         "output pad or SRAM input (SAT proof)")]
+           ("redundant", "no input and state assignment with test_mode = 1 shows the fault at any flop or "
+                         "clock gate input, output pad or SRAM input (SAT proof)")]
 KEPT = [("untestable", "a test exists only outside the program's protocol (for example through an SRAM or a "
                        "timing-only pin), so the fault stays in both figures"),
         ("aborted", "the SAT solver ran out of its conflict budget")]
