@@ -73,3 +73,10 @@ atpg-sim: $(ATPG_OUT)/summary.json
 	echo "atpg-sim: $$((SECONDS - start)) s"; \
 	if [ $$failed -ne 0 ]; then echo "atpg-sim FAIL"; exit 1; fi; \
 	echo "atpg-sim PASS"
+
+# RESET BYPASS DELAY
+# The longest path from rst_n to a reset pin with test_mode = 1, at slow, for the margin of the reset patterns.
+.PHONY: reset-tree
+reset-tree: $(FOWEY_BUILD)/final.odb
+	@mkdir -p $(ATPG_BUILD)
+	$(FOWEY_ENV) $(FOWEY_OPENROAD) scripts/atpg/reset_tree.tcl | tee $(ATPG_BUILD)/reset_tree.rpt

@@ -12,5 +12,3 @@ set pins [get_pins -hierarchical */RESET_B]
 puts "reset pins: [llength $pins]"
 report_checks -from [get_ports rst_n] -to $pins -path_delay max -corner slow -unconstrained -group_path_count 1 \
   -fields {fanout cap slew} -digits 3
-report_checks -from [get_ports rst_n] -to $pins -path_delay min -corner fast -unconstrained -group_path_count 1 \
-  -digits 3
