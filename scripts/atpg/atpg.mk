@@ -80,3 +80,11 @@ atpg-sim: $(ATPG_OUT)/summary.json
 reset-tree: $(FOWEY_BUILD)/final.odb
 	@mkdir -p $(ATPG_BUILD)
 	$(FOWEY_ENV) $(FOWEY_OPENROAD) scripts/atpg/reset_tree.tcl | tee $(ATPG_BUILD)/reset_tree.rpt
+
+# RECORDS
+# The coverage report and a short excerpt of the pattern file, for runs/.
+.PHONY: atpg-records
+atpg-records: $(ATPG_OUT)/summary.json
+	python3 scripts/atpg/report.py --out $(ATPG_OUT) --minimum 98.0 > /dev/null
+	cp $(ATPG_OUT)/coverage.rst runs/atpg_coverage.rst
+	python3 scripts/atpg/excerpt.py --patterns $(ATPG_OUT)/patterns.stil --out runs/atpg_patterns_excerpt.stil

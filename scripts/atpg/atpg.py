@@ -214,36 +214,38 @@ class Generator:
 
     # CREDIT RULES AND PROOFS
     def credit_rules(self):
-        """Faults on the nets that drive SRAM inputs, through buffers and inverters only, go to the SPI read-back
-        (functional port) or to MBIST (BIST port); pins fed by SRAM outputs the same way go to MBIST."""
+        """Faults that reach SRAM inputs through buffers and inverters only go to the SPI read-back or to MBIST by
+        the pin and the value that the pin then sticks at; pins fed by SRAM outputs the same way go to MBIST."""
         model = self.model
         fanout = model.fanouts()
         from model import BUF, NOT
-        port_of = {node: port for _, _, node, port in model.sram_pins}
-        reaches = {}
+        pin_of = {node: pin.split("[")[0] for _, pin, node, _ in model.sram_pins}
+        sram_fed = self.sram_fed()
+        # A DOUT register whose scan enable sticks at 1 takes its scan input instead of the SRAM word. MBIST can
+        # miss that where the scan input is its own expected bit; the read-back's walking one does not.
+        dout_enables = {flop["scan_enable"] for flop in model.flops if flop["data"] in sram_fed}
         for fault in self.open_targets():
             node = int(self.faults.node[fault])
-            stack = [node]
+            value = int(self.faults.value[fault])
+            stack = [(node, value)]
             seen = {node}
-            found = set()
+            parts = set()
             while stack:
-                current = stack.pop()
-                if current in port_of:
-                    found.add(port_of[current])
+                current, level = stack.pop()
+                if current in pin_of:
+                    part = sram_credit(pin_of[current], level)
+                    if part is not None:
+                        parts.add(part)
                 for sink in fanout[current]:
                     if model.op[sink] in (BUF, NOT) and sink not in seen:
                         seen.add(sink)
-                        stack.append(sink)
-            reaches[fault] = found
-        sram_fed = self.sram_fed()
-        # a DOUT register whose scan enable sticks at 1 takes its scan input instead of the SRAM word
-        dout_enables = {flop["scan_enable"] for flop in model.flops if flop["data"] in sram_fed}
-        for fault, found in reaches.items():
-            node = int(self.faults.node[fault])
-            if "functional" in found:
-                self.status[fault] = SPI
-            elif "bist" in found or node in sram_fed or (node in dout_enables and self.faults.value[fault] == 1):
-                self.status[fault] = MBIST
+                        stack.append((sink, level ^ int(model.op[sink] == NOT)))
+            if node in dout_enables and value == 1:
+                parts.add(SPI)
+            if node in sram_fed:
+                parts.add(MBIST)
+            if parts:
+                self.status[fault] = min(parts)
         log(f"credit rules: spi {int((self.status[self.targets] == SPI).sum())}, "
             f"mbist {int((self.status[self.targets] == MBIST).sum())} ({self.elapsed()})")
 
@@ -403,6 +405,23 @@ class Generator:
         result["test_time_ms"] = cycles * 50e-9 * 1e3
         result["seconds"] = round(time.time() - self.start)
         return result
+
+
+# SRAM PIN CREDIT
+# Software never sets the write and read enables together, and a write that also reads only changes DOUT, which
+# nothing takes during a write; so a read enable stuck active shows in neither part. MBIST drives the expected word
+# on the BIST data pins during its reads, so a BIST write, read or memory enable stuck active does not show either.
+# A BIST enable stuck active takes the port from the read-back. A_DLY changes timing only.
+def sram_credit(pin, value):
+    if pin == "A_DLY":
+        return None
+    if pin == "A_REN" and value == 1:
+        return None
+    if pin in ("A_BIST_WEN", "A_BIST_MEN", "A_BIST_REN") and value == 1:
+        return None
+    if pin == "A_BIST_EN":
+        return SPI if value == 1 else MBIST
+    return MBIST if pin.startswith("A_BIST") else SPI
 
 
 # WORKERS
