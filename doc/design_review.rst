@@ -133,3 +133,38 @@ Second review
      - moderate
      - A transmitter sends all credits it owes, one idle beat each, before it starts its next packet.
      - ``link_rate`` (72-bit out, 40-bit in)
+
+Test plan review
+----------------
+
+The plan for the production test patterns of release 1.1 was read against the requirements, the released documents, the constraints, the scan flow and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With ``rst_n`` held high in every capture, a RESET_B stuck at 1 on any flop with a real reset, or on the ``rst_n`` tree, is never seen, and a generator that takes ``rst_n`` = 1 as a constant hides those faults in the denominator. Leaving test mode with ``rst_n`` high lets scan data in the SPI toggles make an unrequested register write.
+     - serious
+     - Reset patterns pulse ``rst_n`` with the clocks at rest and release it a full period before the unload; ``rst_n`` is a pattern input; the program ends with ``rst_n`` low for 16 link cycles before ``test_mode`` falls.
+     - ``make atpg-sim``: injected RESET_B and ``rst_n``-tree faults fail the reset patterns (groups "reset RESET_B" and "reset rst_n tree"); integration notes, section Production test
+   * - T2
+     - SCD and SCE pins, the ``scan_en`` tree, head gates and tail muxes matter only in shift, so capture-only patterns top out near 90%, or inflate the figure if ``scan_en`` = 0 is taken as a constant.
+     - serious
+     - A chain test opens the program and is credited as its own class, fault-simulated on its own shift cycles.
+     - ``make atpg-sim``: injected SCD, SCE and ``scan_en``-tree faults fail the chain test (groups "chain scan pins" and "chain scan_en tree")
+   * - T3
+     - MBIST drives only the BIST port and scan treats the SRAMs as black boxes, so a stuck ``A_BM`` tie or a stuck address driver on the functional port escapes while MBIST passes.
+     - serious
+     - An SPI write and read-back of every slot through the functional port, credited per pin; MBIST credited for the BIST-port drivers and the DOUT register inputs.
+     - ``make atpg-sim``: injected functional-port faults fail the read-back, and BIST-port and DOUT faults fail MBIST (``scripts/atpg/readback.py``)
+   * - T4
+     - Fault injection from the detected set checks only the numerator, not the faults that the generator removes as undetectable.
+     - serious
+     - ``test_mode`` = 1 is the only constant; every removed fault is listed with its class; samples of each removed class are proved again by an independent miter, and one it can detect fails the run.
+     - ``make atpg-sim``: SymbiYosys miter on a sample of each removed class and on one known detectable fault (``scripts/atpg/miter.py``)

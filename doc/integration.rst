@@ -3,7 +3,7 @@ Fowey-MCR integration notes
 
 Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
 
-These notes describe release 1.0, commit a51976f, which ``make signoff`` signed off from a clean checkout (run record "Release 1.0"). What is open at the release is listed under Sign-off status.
+These notes describe release 1.0, commit a51976f, which ``make signoff`` signed off from a clean checkout (run record "Release 1.0"). What is open at the release is listed under Sign-off status. The production test program of release 1.1 (section Production test) was built and proved on release 1.0's final netlist, which it leaves unchanged.
 
 Hand-off views
 --------------
@@ -89,7 +89,7 @@ Both clock pads, ``core_clk`` and ``link_clk``, are the first two pads at the we
      - 3 ns
      - the host, during transfers only
 
-The three clocks are asynchronous to one another inside the chip, so the board may derive them from unrelated sources. The link clock is system-synchronous: every node launches and samples its links on the rising edge of its own copy of the board's ``link_clk``, and no clock travels with the data. Scan shift is the exception, in which one 20 MHz source drives all three clock pads (see Scan test).
+The three clocks are asynchronous to one another inside the chip, so the board may derive them from unrelated sources. The link clock is system-synchronous: every node launches and samples its links on the rising edge of its own copy of the board's ``link_clk``, and no clock travels with the data. Scan shift is the exception, in which one 20 MHz source drives all three clock pads (see Production test).
 
 IO budgets and board load
 -------------------------
@@ -258,30 +258,79 @@ MBIST tests all 12 SRAMs at once over their BIST ports at the core clock, and is
 
 The run takes 5,380 core cycles, 38.4 us at 140 MHz, after the pipeline has drained. This is computed, not measured: March C- makes 10 accesses per word, the checkerboard pass adds a write of zero to every word in its last element, so the two passes make 21 accesses on each of the 256 words, one a cycle in ``fowey_mbist``, plus four cycles to start, enter and leave the BIST ports. The bench's ``mbist`` run checks the result but does not time it. With reads of ``STATUS`` every 5 us, the answer comes within about eight reads. MBIST passes on the release's final netlist (sign-off gatesim), and ``make mbist-fault`` shows that a stuck bit in route SRAM 3 sets ``mbist_fail`` bit 11 alone (run record "Release 1.0").
 
-Scan test
----------
+Production test
+---------------
 
-The design has full scan in twelve chains. Chain 2N + b runs from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, and no chain mixes clock domains: seven chains are on ``core_clk``, four on ``link_clk`` and one (chain 9) on ``spi_sclk``. The pin table gives every chain's length, 780 to 785 flops and 84 on chain 9. To shift:
+The design has full scan in twelve chains and MBIST on all twelve SRAMs. Chain 2N + b runs from ``linkN_rx_data[b]`` to ``linkN_tx_data[b]``, and no chain mixes clock domains: seven chains are on ``core_clk``, four on ``link_clk`` and one (chain 9) on ``spi_sclk``. The pin table gives every chain's length, 780 to 785 flops and 84 on chain 9. The production test program applies, in this order, the chain test, the capture patterns, the reset patterns, the SPI table read-back and MBIST.
+
+Power-up into test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold ``rst_n`` low, ``spi_cs_n`` high and ``scan_en`` low while the supplies come up, with ``test_mode`` high from the start. The three clock pads rest high and take one 20 MHz source for the scan parts. In test mode every reset synchronizer passes ``rst_n`` straight through and every clock gate is enabled by ``scan_en``. Raise ``rst_n`` with the clocks running and ``scan_en`` high before the chain test starts.
+
+Scan parts
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Shift
-   * - ``test_mode``, ``scan_en``
+     - Shift cycle
+     - Capture cycle
+     - Reset pattern
+   * - ``test_mode``
      - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0 from 10 ns
+     - 0
    * - ``rst_n``
      - 1
+     - 1
+     - 0 from 10 ns of the first cycle to 10 ns of the second
    * - ``core_clk``, ``link_clk``, ``spi_sclk``
-     - one 20 MHz source
-   * - ``linkN_rx_data[b]``, ``linkN_tx_data[b]``
-     - chain 2N + b in and out, with the link board timing
-   * - other pins
-     - not used
+     - fall at 25 ns, rise at 50 ns
+     - the pattern's clock falls at 25 ns and rises at 50 ns, the others stay high
+     - high
+   * - ``linkN_rx_data[b]``
+     - scan data from 10 ns
+     - pattern value from 10 ns
+     - pattern value
+   * - ``linkN_tx_data[b]``
+     - scan data, strobed at 40 ns
+     - strobed at 20 ns
+     - not strobed
+   * - other inputs
+     - 0, ``spi_cs_n`` 1
+     - pattern value from 10 ns
+     - pattern value
+   * - other outputs
+     - not strobed
+     - strobed at 20 ns
+     - not strobed
 
-A load of the longest chain takes 785 cycles, 39.3 us at 20 MHz. In test mode every reset synchronizer passes ``rst_n`` straight through and every clock gate is enabled by ``scan_en``. The tester pulses ``rst_n`` only in capture, which is timed as in mode func.
+Every cycle is 50 ns. A load of the longest chain takes 785 shift cycles (39.3 us), and each unload overlaps the next load. The chain test loads every chain twice (a marker with the chain number followed by 0011 repeated, then random bits) and compares each unload. Each capture pattern loads the chains, pulses one clock in its capture cycle and unloads. A reset pattern loads the chains, pulses ``rst_n`` with all clocks at rest, and unloads, and ``rst_n`` rises 65 ns before the first unload edge.
 
-``make scan-shift`` shifts a pattern through all 12 chains of the release's final netlist in 1,622 cycles and passes (run record "Release 1.0"). No capture patterns have been generated, so fault coverage is not known. The scan stage puts a delay cell ahead of each core chain's head gate, and hold in shift is met with +0.073 ns at fast.
+The ``rst_n`` bypass is timed in no sign-off mode, since ``func`` and ``mbist`` hold ``test_mode`` low and ``shift`` holds ``rst_n`` high. The procedure gives it margin instead: ``rst_n`` changes only with every clock at rest, and it rises 65 ns before the first unload edge, against 3.79 ns from the pad to the latest of the 8,686 reset pins at slow and 0.26 ns of recovery time (``make reset-tree``, run record "Production test"). A capture pulses one clock a full period after the last shift edge, so paths between domains have 50 ns and no hold race, and paths inside a domain are those timed in ``func``.
+
+Exit from test mode
+~~~~~~~~~~~~~~~~~~~
+
+After the last unload, hold ``rst_n`` low for at least 16 link cycles with all three clocks running, then take ``test_mode`` low, then release ``rst_n``. Scan data left in the reset synchronizers and in the SPI request and acknowledge toggles is cleared this way, so no unrequested register write can follow the exit.
+
+SPI read-back and MBIST
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the exit the chip is used through SPI as in Table load and status over SPI. The read-back makes two passes over all 1,536 entries. The first writes every entry, in row and slot order, with a key SRAM word that holds a one walking over columns 47 to 0 and the row and slot numbers above it, and a route word that holds a one walking over bits 23 to 0 and the row number above it, and then reads every entry back with ``TABLE_READ`` and compares every bit. The second does the same with the complements, in reverse order. It exercises every address, data and bit-mask pin of the 12 SRAMs' functional ports, and takes 24,577 SPI transfers, 109.6 ms in simulation of the final netlist (run record "Production test"). MBIST then runs as in the section MBIST, which leaves the table all zero, so the table is loaded afresh after the test.
+
+Pattern file and test time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make atpg`` writes the patterns to ``build/atpg/final/patterns.stil`` in the subset of STIL 1.0 that the specification describes (section Production test): the pins in the groups ``_pi`` and ``_po``, each chain's length, ports and cells, and one ``Call`` of ``load_unload`` and one of a capture or reset procedure per pattern, with scan strings in shift order and expected values as ``H``, ``L`` or ``X``. The file carries no timing block, since the waveforms are those above.
+
+The program of release 1.1's test scripts on release 1.0's netlist (run record "Production test") has 1,861 patterns: 1,300 capture patterns on ``core_clk``, 525 on ``link_clk``, 25 on ``spi_sclk`` and 11 reset patterns. The scan parts take 1,465,128 cycles, 73.3 ms at 20 MHz. Their stuck-at test coverage, with the SPI read-back and MBIST, is 99.60% of the collapsed faults and 99.69% of all faults, and the fault coverage is 96.14% and 95.81% (runs/atpg_coverage.rst).
 
 Sign-off status
 ---------------
@@ -314,6 +363,6 @@ The run built every stage from the committed files. The hand-off views were buil
 
 Open at the release:
 
-- No scan capture patterns have been generated, so the fault coverage of the scan chains is not known.
+- Release 1.1, the production test program, is proved on release 1.0's netlist (section Production test), but ``make signoff`` with it has not been run on a clean checkout. At-speed (transition) patterns are not part of it.
 - Mutants 20, 90 and 103 of sign-off's mutation check survive, within its bars (run record "Mutant survivors").
 - No request can reach the core in the first core cycle after the router reset ends, so the bench's access after that reset is made at the earliest time the pins allow. The item stands in ``signoff/pending``.

@@ -162,6 +162,86 @@ Shift is timed with all three clocks at 20 MHz from one source. Paths between re
 
 ``fowey_mbist`` drives the BIST ports of all 12 SRAMs at the core clock, with one idle cycle before and after ``A_BIST_EN`` changes. Each slot compares its own DOUT registers with the expected word, so only twelve fail flags run back to the register block. Software starts MBIST over SPI with the router disabled. The table is left all zero and must be reloaded. ``A_DLY`` is tied to 1, the setting that the kit's SRAM datasheets recommend (section Macro Interface Signal List).
 
+Production test
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds a stuck-at test program for the final netlist. ``test_mode`` is 1 from power-up to the exit, and it is the only pin held constant: ``scan_en`` and ``rst_n`` change within the program, so no fault is dropped from the count because of them. The program runs in five parts, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Pins
+     - What it does
+   * - chain test
+     - ``scan_en`` = 1, ``rst_n`` = 1, all three clock pads from one 20 MHz source, ``linkN_rx_data[b]`` in and ``linkN_tx_data[b]`` out
+     - two loads of every chain, a marker with the chain number and 0011 repeated, then random bits, each unloaded and compared
+   * - capture patterns
+     - as the chain test for load and unload; in the capture cycle ``scan_en`` = 0, every input from the pattern, outputs strobed, one clock pad pulsed
+     - one domain per pattern
+   * - reset patterns
+     - as the chain test for load and unload; clocks at rest, ``scan_en`` = 0, ``rst_n`` pulsed low
+     - checks every asynchronous reset pin and the ``rst_n`` tree
+   * - SPI table read-back
+     - ``test_mode`` = 0, functional SPI
+     - writes and reads back every slot of all 12 SRAMs through the functional port
+   * - MBIST
+     - ``test_mode`` = 0, functional SPI
+     - March C- and checkerboard on every SRAM through the BIST port, read from ``STATUS``
+
+The waveform of every cycle is 50 ns. The clock pads rest high. In a shift cycle the scan inputs change at 10 ns, all three clocks fall at 25 ns, the scan outputs are strobed at 40 ns and the clocks rise at 50 ns, as in ``make scan-shift``. In a capture cycle ``scan_en`` falls and every input takes the pattern's value at 10 ns, every output is strobed at 20 ns, and the pattern's clock falls at 25 ns and rises at 50 ns while the other two stay high. A reset pattern takes two cycles with all clocks high: ``rst_n`` falls at 10 ns of the first and rises at 10 ns of the second, 65 ns before the first unload edge. Unload overlaps the next load.
+
+The program ends with ``rst_n`` low for at least 16 link cycles with the clocks running, and only then does ``test_mode`` fall. Scan data left in the reset synchronizers and in the SPI request and acknowledge toggles is cleared that way, so no unrequested register write can follow the exit.
+
+Capture timing
+^^^^^^^^^^^^^^
+
+Stuck-at capture at 20 MHz needs no sign-off mode of its own. Every capture path is a functional path with ``test_mode`` = 1. The launch is the last shift edge of all three clocks and the capture is one period later on one clock, so a path between domains has 50 ns and no hold race, because the other clocks do not pulse. A path inside one domain uses the same tree and cells as in ``func`` and has its hold check there. The SPI domain's falling-edge flop captures at the falling edge of the capture cycle, and its value is overwritten by the first unload edge, so the generator does not compare it, nor the flops that take its output in the same cycle. With ``test_mode`` = 1 the ``rst_n`` bypass reaches the latest of the 8,686 reset pins 3.79 ns after the pad at slow (``make reset-tree`` on the final database, run record "Production test"), and the pin's recovery time is 0.26 ns. A reset pattern raises ``rst_n`` 65 ns before the first unload edge, so the release has more than 60 ns of margin, although no sign-off mode times the bypass. At-speed (transition) patterns are not part of release 1.1.
+
+Fault model and coverage
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fault universe is a stuck-at-0 and a stuck-at-1 on every pin of every standard cell of the final netlist, and on the core pin of every signal pad (``p2c``, ``c2p``). Bond pads, fillers, antenna diodes and the SRAM macros carry no faults, and the SRAM arrays are MBIST's. Faults are collapsed by equivalence (a fanout-free net's driver and load pins, and an input value that forces a cell's output). Every fault ends in one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+     - Counts in
+   * - detected
+     - by the chain test, capture patterns, reset patterns, SPI read-back or MBIST, credited to the first part that detects it
+     - both figures, as detected
+   * - unused
+     - no path to any flop or clock gate input, output pad or SRAM input
+     - neither
+   * - tied
+     - the pin is constant at the stuck value with ``test_mode`` = 1
+     - neither
+   * - blocked
+     - every path passes a gate that ``test_mode`` = 1 holds at its controlling value
+     - neither
+   * - redundant
+     - proved undetectable by SAT with only ``test_mode`` = 1 fixed, every other input and every flop free, and every flop and clock gate input, output pad and SRAM input observed
+     - neither
+   * - ATPG-untestable
+     - a test exists in that relaxed model, but not within the program's protocol
+     - both, as undetected
+   * - aborted
+     - the solver ran out of its budget
+     - both, as undetected
+
+Fault coverage is detected faults over all faults, and test coverage is detected faults over all faults less the four removed classes. The target is at least 98% test coverage, judged on the lower of the collapsed and uncollapsed figures. On release 1.0's final netlist the program reaches 99.60% test coverage of the 196,972 collapsed faults (99.69% of all 319,110) with 1,861 patterns, 73.3 ms of scan at 20 MHz (run record "Production test").
+
+The SRAMs are black boxes to scan: their outputs are unknown, so the DOUT registers capture X and the generator masks them. Faults that only an SRAM can see are credited by a per-pin rule and shown by fault injection. A fault that reaches an SRAM input through buffers and inverters only is credited by the pin and the value the pin then sticks at. The functional port's address, data, bit-mask, memory and write enables and clock go to the SPI read-back at either value, and so does a BIST enable stuck at 1, which takes the functional port away. The BIST port's pins go to MBIST, except its write, read and memory enables stuck at 1: MBIST drives the expected word on the BIST data pins during its reads, so those faults cannot show. A read enable stuck at 1 cannot show either, because software never writes and reads in one access, and ``A_DLY`` changes timing only. These faults stay ATPG-untestable. A pin fed by an SRAM output the same way (a DOUT register input) goes to MBIST, and a DOUT register's scan enable stuck at 1 to the read-back, whose walking one shows the scan input in place of the word.
+
+Generator and pattern file
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make atpg`` runs the project's own generator (``scripts/atpg``) on ``build/fowey/final.v``, with the cell functions read from the kit's Liberty at run time. It models one capture frame of the full-scan design, three-valued, with the clock network carrying "the clock pulses" so that a stuck clock net never pulses. The chain test is fault-simulated on its own shift cycles. Random patterns with fault simulation and dropping come next, then SAT-based generation (Glucose from the PySAT package, pinned in ``scripts/atpg/requirements.txt``) with a budget of 20,000 conflicts per fault and pattern kind, with test cubes merged into open patterns, and then the proofs of the removed classes. Reverse-order fault simulation drops patterns that detect nothing new. The run is deterministic at a fixed seed and thread count.
+
+The patterns are written to ``build/atpg/final/patterns.stil`` in a subset of STIL 1.0 (IEEE 1450): ``Signals``, ``SignalGroups`` (``_pi`` and ``_po``), ``ScanStructures`` with each chain's length, ports and cells, and a ``Pattern`` block of annotations and ``Call`` statements of the procedures ``load_unload``, ``capture_core_clk``, ``capture_link_clk``, ``capture_spi_sclk`` and ``reset_pulse``. Every statement is on one line. Scan strings are in shift order, and expected values are ``H``, ``L`` or ``X`` (not compared). The SPI chain's falling-edge head flop shares a position with the rising-edge flop after it, since both hold the same bit after any shift, so that chain's length is one less than its cell count. The file carries no ``Timing`` block, since the waveforms are those above.
+
 Floorplan
 ---------
 

@@ -357,6 +357,15 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (drc without the extra rules)
      - 56.4%
      - Release 1.0
+   * - production test
+     - ``make atpg`` and ``make atpg-sim`` on this session's exact rebuild of release 1.0: 99.60% stuck-at test coverage, 1,861 patterns, every pattern through the pads, injected faults all seen, removed classes proved by the miter
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - 56.4%
+     - Production test
    * - grt trial A
      - global route repair stage without buffering in its setup repair, from eco 8's ``7_grt.odb`` (4 threads)
      - -0.783
