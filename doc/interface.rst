@@ -423,7 +423,7 @@ The table has 256 rows of six entries. An entry has a 32-bit key, a 32-bit mask 
    * - 23
      - parity: bits 23:0 have even parity
    * - 31:24
-     - written as 0, ignored
+     - stored and read back by ``TABLE_READ`` but ignored by the router, and software writes 0 there except in the production test's read-back
 
 An entry matches a key where every bit with mask 1 equals the entry's key bit and the valid bit is 1. Bits with mask 0 match anything. Software writes the parity bit. The hardware checks it on every hit and never computes it.
 
