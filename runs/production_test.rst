@@ -126,6 +126,11 @@ With the final fault list (commit f351304), ``scripts/atpg/readback.py`` and ``s
 
 Two larger miter runs on the first list, whose removed classes are the final ones, proved every sampled fault: 200 a class (seed 7, 120 s wall) and 1,000 a class (seed 11, every unused, blocked and redundant fault and 1,000 tied, 273 s wall), each with a known detectable fault found. The chain, capture and reset injection of ``make atpg-sim`` above did not need repeating, since the patterns and those classes are unchanged.
 
+Sign-off of the rebuild
+-----------------------
+
+On the same build, ``signoff run signoff/fowey.toml -j 6 --record`` (started at commit c14dabd; the commits made while it ran changed only test scripts and documents) gave SIGNOFF PASS at level ``fowey`` with 29 checks in 96 min, setup +0.061 ns and hold +0.073 ns, DRC with the kit's extra rules in 5,749 s, and rewrote runs/signoff.csv unchanged. The project's own checks of ``make signoff`` then passed on it one by one: clock-report (3.206 ns insertion, 0.521 ns skew), scan-shift (12 chains), xcheck, xcheck-netlist, check-floorplan, mbist-fault (``mbist_fail`` bit 11 alone), ir-report (3.39 mV on VDD, 2.92 mV on VSS, the maps in runs/) and utilization (56.4%). This is every step of ``make signoff``, run in parts on this checkout's build, not one run of the target on a clean checkout of a release commit.
+
 What was not checked
 --------------------
 
@@ -133,4 +138,4 @@ What was not checked
 - The read-back was injected with 8 sampled faults in ``make atpg-sim`` and 24 more on the scan-stitched netlist, out of 4,280 credited, since each takes 70 to 325 s.
 - The simulations are zero-delay. Capture timing rests on the argument in the specification (section Production test) and on the reset bypass's 3.79 ns at slow (``make reset-tree``).
 - The pattern file was not applied on a tester, and no silicon exists.
-- ``make signoff`` with the test program was not run on a clean checkout, so release 1.1 is open.
+- ``make signoff`` with the test program was not run in one piece on a clean checkout, and ``signoff run --release`` was not run, so release 1.1 is open.

@@ -358,12 +358,12 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 56.4%
      - Release 1.0
    * - production test
-     - ``make atpg`` and ``make atpg-sim`` on this session's exact rebuild of release 1.0: 99.60% stuck-at test coverage, 1,861 patterns, every pattern through the pads, injected faults all seen, removed classes proved by the miter
-     - unchanged
-     - unchanged
-     - unchanged
-     - unchanged
-     - unchanged
+     - ``make atpg`` and ``make atpg-sim`` on an exact rebuild of release 1.0: 99.60% stuck-at test coverage, 1,861 patterns, every pattern through the pads, injected faults all seen, removed classes proved by the miter; the whole sign-off on the rebuild: SIGNOFF PASS, 29 checks, own checks pass
+     - +0.061
+     - 0
+     - +0.073
+     - not run
+     - 0 (drc)
      - 56.4%
      - Production test
    * - grt trial A
