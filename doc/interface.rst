@@ -458,10 +458,10 @@ Full outputs
 Each output o has a blocked timer, which counts the core cycles in which output o is full and clears in any cycle in which it is not full. It saturates. An output FIFO whose port is down reads as full. A copy for output o is written in the first cycle in which o is not full. While o is full:
 
 - once the timer reaches ``wait1 + wait2``, the copy is dropped as ``timeout``;
-- otherwise, once it reaches ``wait1``, a copy marked 00 for link j is diverted: it leaves instead on link (j + 1) mod 6, marked 01, and ``DIVERT_COUNT`` counts it;
+- otherwise, once it reaches ``wait1``, a copy marked 00 for link j is diverted: it leaves instead on link (j + 1) mod 6, marked 01, and ``DIVERT_COUNT`` counts it in the cycle in which it is written to that link;
 - otherwise the copy waits.
 
-Copies for the local port and copies already marked are never diverted. A diverted copy is itself dropped as ``timeout`` if link (j + 1) mod 6 stays full past ``wait1 + wait2``.
+Copies for the local port and copies already marked are never diverted. A diverted copy is itself dropped as ``timeout`` if link (j + 1) mod 6 stays full past ``wait1 + wait2``, and it is then counted in ``DROP_COUNT`` and not in ``DIVERT_COUNT``.
 
 Output control writes all of a packet's copies whose outputs are free in one cycle and holds the packet, stopping the pipeline behind it, until every copy has been written or dropped. Where a diverted copy and a normal copy of the same packet need the same link, the normal copy is written first and the diverted one in a later cycle, so both are delivered.
 

@@ -331,7 +331,7 @@ SRAM pins need hold padding: ``A_ADDR`` has -0.74 ns setup and 0.85 ns hold at s
 Verification
 ------------
 
-The testbench and the reference model are written from the interface note, independently of the RTL. The bench's twelve runs cover normal traffic, emergency routing, drops, SPI access during traffic, each domain's reset alone in mid-traffic with an access at the earliest time the pins allow after it ends (for the router reset, MBIST's own SRAM accesses in the first cycle after its release), MBIST, the walk rate, the link rate and the power-virus workload. The Python reference model in ``model/`` generates the directed cases and their expected results. The design review table lists the test that covers each finding.
+The testbench and the reference model are written from the interface note, independently of the RTL. The bench's twelve runs cover normal traffic, emergency routing, drops, SPI access during traffic, each domain's reset alone in mid-traffic with an access at the earliest time the pins allow after it ends (for the router reset, MBIST's own SRAM accesses in the first cycle after its release), MBIST, the walk rate, the link rate and the power-virus workload. The Python reference model in ``model/`` generates the directed cases and their expected results. A thirteenth case, ``divert_count``, runs outside sign-off's bench (``make bench-long``), because a diverted copy counts only once a link takes it and reaching bit 17 of ``DIVERT_COUNT`` then takes 9.6 ms of traffic, over that bench's time bar. Its reference for ``DIVERT_COUNT`` is the number of diverted copies the bench receives, since which copies find an output free is not modelled; the model gives the other counters. The design review table lists the test that covers each finding.
 
 Protocol model results
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -779,6 +779,39 @@ def framing():
     return script
 
 
+# DIVERT COUNT
+# Every port offers packets for all six links far faster than the links carry them, so an output is full whenever a
+# packet reaches it and nearly every copy is diverted after one cycle. A diverted copy is counted once it is written
+# toward the next link, so the links' line rate bounds the run at six diverts per 21 link cycles.
+DIVERT_LEAST = (1 << 17) + 2048
+
+
+def divert_count():
+    script = start("divert_count", wait=1 | (0xFFFF << 16))
+    script.action(sc.WATCHDOG, d=14000)
+    broadcast = 0xB00
+    load_row(script, 140, 17, [(broadcast, rt.route_word(0x3F))] + [None] * 5)
+    script.bucket(17, 140, 1)
+    script.clear_counters()
+    script.action(sc.ALLOW, b=0x3F, c=1)
+    bits, length = rt.packet(key(broadcast, 17))
+    # 2048 copies more than the least, for those that find an output free at the start
+    frames = (DIVERT_LEAST + 2048) // (rt.LINKS * rt.PORTS) + 1
+    for port in range(rt.PORTS):
+        script.repeat(port, bits, length, frames)
+    script.action(sc.WAIT_NS, d=20000)
+    script.action(sc.RATE_START)
+    script.action(sc.WAIT_NS, d=30000)
+    for link in range(rt.LINKS):
+        script.action(sc.RATE_CHECK, b=link, c=2, d=21, w1=950)
+    script.quiet(limit_us=12000)
+    script.counters(range(8))
+    script.read(rt.WALK_COUNT)
+    script.read(rt.DROP_INFO, mask=0x1)
+    script.action(sc.EXACT_DIVERTS, d=DIVERT_LEAST)
+    return script
+
+
 # MBIST ON A FAULTY SRAM
 # For the extra bench, which puts a model with data bit 31 stuck at 0 in place of route SRAM 3.
 def mbist_fault():
@@ -797,7 +830,7 @@ def mbist_fault():
 
 
 RUNS = [traffic, emergency, drops, spi, reset_core, reset_link, reset_spi_chip, mbist,
-        walk_rate, workload, link_rate, framing, mbist_fault]
+        walk_rate, workload, link_rate, framing, divert_count, mbist_fault]
 
 
 def main():

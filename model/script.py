@@ -9,6 +9,7 @@ QUIET = 0x51
 TALLY = 0x43
 ACTION = 0x58
 POLL = 0x4C
+REPEAT = 0x4E
 END = 0x45
 
 # BENCH ACTIONS
@@ -41,6 +42,8 @@ JUNK = 28
 CORE_CLOCK = 29
 CYCLE_REPORT = 30
 SLOTS_ALIKE = 31
+WATCHDOG = 32
+EXACT_DIVERTS = 33
 
 # PARTNER RESET STEPS
 STEP_DOWN = 0
@@ -118,6 +121,17 @@ class Script:
         outcome = self.model.receive(port, beats, bits)
         self.emit_packet(port, beats, bits, outcome, flags, alternative, gap, note)
         return outcome
+
+    def repeat(self, port, bits, length, count, note=None):
+        """One frame sent count times; the bench counts its copies on each output instead of following each one."""
+        beats = rt.beats_for(port, length)
+        mask = 0
+        for number in range(count):
+            outcome = self.model.receive(port, beats, bits)
+            mask, _, _, _ = self.copy_fields(outcome, bits)
+            assert all(copy.port < rt.LINKS and copy.bits == bits for copy in outcome.copies)
+        self.record(REPEAT, a=port, b=beats, c=mask, d=count, w1=bits & ((1 << 64) - 1), w2=(bits >> 64) & 0xFF,
+                    note=note)
 
     def emit_packet(self, port, beats, bits, outcome, flags=0, alternative=None, gap=0, note=None):
         self.sequence += 1

@@ -17,7 +17,7 @@ The mutant check of the routed design's sign-off (record "Routed design and its 
      - caught by the mbist run: MBIST is cut by ``rst_n`` between rows 34 and 36, and all six slots must then hold the same words in those rows
    * - 20
      - ``fowey_registers``: bit 17 of ``DIVERT_COUNT`` stuck at 0
-     - survives: it needs 131,072 diverted copies, about 18 ms of simulation, far over the bench's 40 s
+     - caught by ``make bench-long`` (case ``divert_count``), not by sign-off. The case diverts 135,174 copies in 9.6 ms of traffic and checks ``DIVERT_COUNT`` against the diverted copies received; a build with bit 17 of the counter's next value held at 0, which is what the mutant does short of saturation, fails it ("DIVERT_COUNT reads 4102, but 135174 diverted copies were seen", ``make bench-long-fault``). The run takes 22 to 24 s of wall time, which with the twelve runs would break the bench's 40 s bar, so sign-off's mutation check does not run it and still counts the mutant as a survivor
    * - 90
      - ``fowey_async_fifo``: ``read_valid`` of port 5's input FIFO never reset
      - survives: its next value is 0 whenever the read side is in reset, and the arbiter is held in reset through that first cycle, so no output can show it

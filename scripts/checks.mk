@@ -39,6 +39,24 @@ mbist-fault: $(CHECKS_SIGNOFF_BENCH)/build.log.cmd
 	python3 scripts/mbist_fault.py --bench $(CHECKS_SIGNOFF_BENCH) --model tests/cases/sram_route_stuck_bit.v \
 	  --fail-bit 11 --out $(CHECKS_BUILD)/mbist_fault
 
+# LONG BENCH CASES
+# The divert_count case drives DIVERT_COUNT past 2^17. A diverted copy counts only once a link takes it, so the
+# links' line rate sets 9.6 ms of traffic, over the sign-off bench's 40 s for all runs, and the case runs here on the
+# sign-off bench build. bench-long-fault builds the bench with bit 17 of that counter held at 0 and must see it fail.
+BENCH_LONG_FAULT := $(CHECKS_BUILD)/bench_long_fault
+
+.PHONY: bench-long bench-long-fault
+bench-long: $(CHECKS_SIGNOFF_BENCH)/build.log.cmd
+	python3 scripts/bench_long.py --bench $(CHECKS_SIGNOFF_BENCH) --test divert_count --out $(CHECKS_BUILD)/bench_long
+
+bench-long-fault: $(CHECKS_SIGNOFF_BENCH)/build.log.cmd
+	@mkdir -p $(BENCH_LONG_FAULT)
+	sed 's/^\( *divert_count <= saturating_add(divert_count, diverted_event) & {32{~count_clear}}\);$$/\1 \& ~(32'"'"'d1 << 17);/' \
+	  rtl/fowey_registers.sv > $(BENCH_LONG_FAULT)/fowey_registers.sv
+	test "$$(diff rtl/fowey_registers.sv $(BENCH_LONG_FAULT)/fowey_registers.sv | grep -c '^>')" -eq 1
+	python3 scripts/bench_long.py --bench $(CHECKS_SIGNOFF_BENCH) --test divert_count --out $(BENCH_LONG_FAULT) \
+	  --replace rtl/fowey_registers.sv=$(BENCH_LONG_FAULT)/fowey_registers.sv --expect-fail DIVERT_COUNT
+
 # STATIC IR DROP
 # Worst drop and a map for VDD and VSS at 1.25 times the workload's power, from the sign-off run's ir folder.
 IR_FOLDER ?= build/signoff/fowey/ir
