@@ -126,6 +126,15 @@ With the final fault list (commit f351304), ``scripts/atpg/readback.py`` and ``s
 
 Two larger miter runs on the first list, whose removed classes are the final ones, proved every sampled fault: 200 a class (seed 7, 120 s wall) and 1,000 a class (seed 11, every unused, blocked and redundant fault and 1,000 tied, 273 s wall), each with a known detectable fault found. The chain, capture and reset injection of ``make atpg-sim`` above did not need repeating, since the patterns and those classes are unchanged.
 
+Wider samples
+-------------
+
+Two samples wider than those of ``make atpg-sim`` ran on the same netlist and pattern file with the scripts of commit 7ca913f, beside release 1.1's build.
+
+Four states: 16 windows of 3 patterns, their first patterns drawn by Python's ``random.Random(1).sample`` from patterns 4 to 1,856 (133, 245, 279, 433, 526, 781, 924, 971, 1018, 1169, 1338, 1562, 1568, 1619, 1647 and 1739), and, since none of them held an ``spi_sclk`` capture, 3 of the 25 SPI patterns drawn the same way (74, 1314 and 1320), each by ``scripts/atpg/apply.py --simulator icarus --first N --count 3`` (or ``--count 1``). All 51 patterns passed with no mismatch: 31 core, 17 link and 3 SPI captures, 8,233 to 8,713 compared bits a pattern, 885 s on 4 processes and 116 s on 3. With the 7 of ``make atpg-sim``, 58 of the 1,862 patterns have now run in four states.
+
+Read-back and MBIST: ``scripts/atpg/readback.py --sample 64 --seed 2 --jobs 3`` drew 64 faults of each part with another seed. The fault-free runs passed, and 64 of 64 read-back faults and 64 of 64 MBIST faults were caught, in 2,419 s.
+
 Sign-off of the rebuild
 -----------------------
 
@@ -134,8 +143,8 @@ On the same build, ``signoff run signoff/fowey.toml -j 6 --record`` (started at 
 What was not checked
 --------------------
 
-- Verilator is two-state, so X masking is checked in four states only in the two Icarus windows (7 patterns).
-- The read-back was injected with 8 sampled faults in ``make atpg-sim`` and 24 more on the scan-stitched netlist, out of 4,280 credited, since each takes 70 to 325 s.
+- Verilator is two-state, so X masking is checked in four states only in the Icarus windows: 7 patterns in ``make atpg-sim`` and 51 in the wider sample, 58 of 1,862.
+- The read-back was injected with 8 sampled faults in ``make atpg-sim``, 64 in the wider sample and 24 on the scan-stitched netlist, out of 4,280 credited, since each takes 70 to 325 s.
 - The simulations are zero-delay. Capture timing rests on the argument in the specification (section Production test) and on the reset bypass's 3.79 ns at slow (``make reset-tree``).
 - The pattern file was not applied on a tester, and no silicon exists.
 - ``make signoff`` with the test program was not run in one piece on a clean checkout, and ``signoff run --release`` was not run, so release 1.1 is open.
