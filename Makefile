@@ -33,6 +33,7 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/handoff.mk
 include scripts/atpg/atpg.mk
+include scripts/survivors/survivors.mk
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the globally placed database.
