@@ -3,7 +3,7 @@ Fowey-MCR integration notes
 
 Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
 
-These notes describe release 1.0, commit a51976f, which ``make signoff`` signed off from a clean checkout (run record "Release 1.0"). What is open at the release is listed under Sign-off status. The production test program of release 1.1 (section Production test) was built and proved on release 1.0's final netlist, which it leaves unchanged.
+These notes describe release 1.1, commit ec62873, which ``make signoff`` signed off from a clean checkout with its production test program (run record "Release 1.1"). Release 1.1 adds the test program (section Production test) to release 1.0, commit a51976f (run record "Release 1.0"), and leaves the design unchanged. What is open at the release is listed under Sign-off status.
 
 Hand-off views
 --------------
@@ -330,12 +330,12 @@ Pattern file and test time
 
 ``make atpg`` writes the patterns to ``build/atpg/final/patterns.stil`` in the subset of STIL 1.0 that the specification describes (section Production test): the pins in the groups ``_pi`` and ``_po``, each chain's length, ports and cells, and one ``Call`` of ``load_unload`` and one of a capture or reset procedure per pattern, with scan strings in shift order and expected values as ``H``, ``L`` or ``X``. The file carries no timing block, since the waveforms are those above.
 
-The program of release 1.1's test scripts on release 1.0's netlist (run record "Production test") has 1,861 patterns: 1,300 capture patterns on ``core_clk``, 525 on ``link_clk``, 25 on ``spi_sclk`` and 11 reset patterns. The scan parts take 1,465,128 cycles, 73.3 ms at 20 MHz. Their stuck-at test coverage, with the SPI read-back and MBIST, is 99.60% of the collapsed faults and 99.69% of all faults, and the fault coverage is 96.14% and 95.81% (runs/atpg_coverage.rst).
+The program of release 1.1 (run records "Production test" and "Release 1.1") has 1,861 patterns: 1,300 capture patterns on ``core_clk``, 525 on ``link_clk``, 25 on ``spi_sclk`` and 11 reset patterns. The scan parts take 1,465,128 cycles, 73.3 ms at 20 MHz. Their stuck-at test coverage, with the SPI read-back and MBIST, is 99.60% of the collapsed faults and 99.69% of all faults, and the fault coverage is 96.14% and 95.81% (runs/atpg_coverage.rst).
 
 Sign-off status
 ---------------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` of release 1.0 on a clean checkout gave SIGNOFF PASS at level ``fowey`` (run record "Release 1.0"):
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` of release 1.1 on a clean checkout gave SIGNOFF PASS at level ``fowey``, with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"):
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +356,16 @@ The README's Status section and the pending list of the sign-off configuration (
      - insertion 3.206 ns against 3.5 ns, skew 0.521 ns against 0.6 ns
      - internal only, the IO budgets count from the pad
    * - DRC and LVS
-     - pass (DRC 6,367 s with the kit's extra rules, LVS 24 of 24)
+     - pass (DRC with the kit's extra rules, LVS 24 of 24)
      - none
+   * - stuck-at test coverage
+     - 99.60% with 1,861 patterns, every pattern passing through the pads of the final netlist in simulation
+     - the tester program of section Production test
 
-The run built every stage from the committed files. The hand-off views were built from the release's final database and read back by ``make handoff-check`` (pass).
+The run built every stage from the committed files. The hand-off views were built from release 1.0's final database and read back by ``make handoff-check`` (pass); they were not built again at release 1.1, whose design is the same.
 
 Open at the release:
 
-- Release 1.1, the production test program, is proved on release 1.0's netlist (section Production test), but ``make signoff`` with it has not been run on a clean checkout. At-speed (transition) patterns are not part of it.
-- Mutants 20, 90 and 103 of sign-off's mutation check survive, within its bars (run record "Mutant survivors").
+- The production test program has stuck-at patterns only; at-speed (transition) patterns are not part of it, so delay faults are not tested. Of its 1,862 patterns, 58 have run in four-state simulation, and none on a tester.
+- Mutants 20, 90 and 103 of sign-off's mutation check survive, within its bars; 20 is caught by a bench case too long for sign-off, and 90 and 103 are proved equivalent in functional use (run record "Mutant survivors").
 - No request can reach the core in the first core cycle after the router reset ends, so the bench's access after that reset is made at the earliest time the pins allow. The item stands in ``signoff/pending``.

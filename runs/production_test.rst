@@ -147,4 +147,4 @@ What was not checked
 - The read-back was injected with 8 sampled faults in ``make atpg-sim``, 64 in the wider sample and 24 on the scan-stitched netlist, out of 4,280 credited, since each takes 70 to 325 s.
 - The simulations are zero-delay. Capture timing rests on the argument in the specification (section Production test) and on the reset bypass's 3.79 ns at slow (``make reset-tree``).
 - The pattern file was not applied on a tester, and no silicon exists.
-- ``make signoff`` with the test program was not run in one piece on a clean checkout, and ``signoff run --release`` was not run, so release 1.1 is open.
+- This record's own runs were made in parts; ``make signoff`` with the test program ran in one piece on a clean checkout of ec62873, and ``signoff run --release`` on its build, in the record "Release 1.1".

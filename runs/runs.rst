@@ -366,6 +366,15 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (drc)
      - 56.4%
      - Production test
+   * - release 1.1
+     - clean checkout of ec62873, ``make signoff THREADS=8`` in 2 h 05 min: SIGNOFF PASS, 29 checks, own checks pass, 99.60% stuck-at test coverage with 1,861 patterns proved on the final netlist; ``signoff run --release``: SIGNOFF PASS, 30 checks
+     - +0.061
+     - 0
+     - +0.073
+     - not run
+     - 0 (drc)
+     - 56.4%
+     - Release 1.1
    * - grt trial A
      - global route repair stage without buffering in its setup repair, from eco 8's ``7_grt.odb`` (4 threads)
      - -0.783
