@@ -3,7 +3,23 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
-SIGNOFF := signoff run signoff/fowey.toml -j $(THREADS)
+
+# RELEASES
+# RELEASE selects the release that a run builds and judges: its build folder, its own flow steps (the files under
+# flow/release_RELEASE/ take the place of those of the same name in flow/), the sign-off variant with its own rows in
+# runs/signoff.csv, the databases of the own checks and the test program's folder. It is part of every stage's
+# hash. Release 1.1 reads only the files that built it.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+RELEASE_SUFFIX :=
+else ifeq ($(RELEASE),1.2)
+RELEASE_SUFFIX := -1.2
+else
+$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
+endif
+SIGNOFF_NAME := fowey$(RELEASE_SUFFIX)
+SIGNOFF := signoff run signoff/fowey.toml -j $(THREADS)$(if $(RELEASE_SUFFIX), -D release=$(RELEASE_SUFFIX) -D build=$(SIGNOFF_NAME))
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: all test ci early model model-test signoff clean
 
@@ -37,8 +53,8 @@ include scripts/survivors/survivors.mk
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the globally placed database.
-early: build/fowey/4_gpl.odb
-	$(SIGNOFF) --early build/fowey/4_gpl.odb --out build/signoff/early
+early: $(FOWEY_BUILD)/4_gpl.odb
+	$(SIGNOFF) --early $(FOWEY_BUILD)/4_gpl.odb --out build/signoff/early$(RELEASE_SUFFIX)
 
 # SIGN-OFF
 # Everything from the committed files to GDS, then the whole sign-off, which records its figures in
@@ -47,20 +63,20 @@ early: build/fowey/4_gpl.odb
 # at the end if any did.
 signoff: gds
 	@failed=0; \
-	mkdir -p build/atpg; \
-	{ $(MAKE) atpg && $(MAKE) atpg-sim; } > build/atpg/signoff.log 2>&1 & \
+	mkdir -p $(ATPG_BUILD); \
+	{ $(MAKE) atpg && $(MAKE) atpg-sim; } > $(ATPG_BUILD)/signoff.log 2>&1 & \
 	test_program=$$!; \
-	$(SIGNOFF) --record --out build/signoff/fowey || failed=1; \
-	$(MAKE) clock-report CLOCK_DB=build/fowey/final.odb || failed=1; \
-	$(MAKE) scan-shift SCAN_ODB=build/fowey/final.odb || failed=1; \
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT) || failed=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FOWEY_BUILD)/final.odb || failed=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FOWEY_BUILD)/final.odb || failed=1; \
 	$(MAKE) xcheck || failed=1; \
-	$(MAKE) xcheck-netlist CHECKS_NETLIST=build/fowey/final.v || failed=1; \
-	$(MAKE) check-floorplan CHECKS_ODB=build/fowey/final.odb || failed=1; \
+	$(MAKE) xcheck-netlist CHECKS_NETLIST=$(FOWEY_BUILD)/final.v || failed=1; \
+	$(MAKE) check-floorplan CHECKS_ODB=$(FOWEY_BUILD)/final.odb || failed=1; \
 	$(MAKE) mbist-fault || failed=1; \
 	$(MAKE) ir-report || failed=1; \
-	$(MAKE) utilization CHECKS_ODB=build/fowey/final.odb || failed=1; \
-	wait $$test_program || { failed=1; echo "production test program FAIL, see build/atpg/signoff.log"; }; \
-	grep -E "^atpg|^atpg-sim" build/atpg/signoff.log; \
+	$(MAKE) utilization CHECKS_ODB=$(FOWEY_BUILD)/final.odb || failed=1; \
+	wait $$test_program || { failed=1; echo "production test program FAIL, see $(ATPG_BUILD)/signoff.log"; }; \
+	grep -E "^atpg|^atpg-sim" $(ATPG_BUILD)/signoff.log; \
 	test $$failed -eq 0
 
 clean:

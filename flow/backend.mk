@@ -2,45 +2,45 @@
 # Clock tree, routing, final views and GDS, chained from the placed database, or the scan-stitched one where the
 # flow has scan stitching. Stages rerun when the content of their inputs changes, by the hash stamps of flow/flow.mk.
 
-FOWEY_PLACED := $(if $(wildcard flow/scan.tcl),$(FOWEY_BUILD)/5s_scan.odb,$(FOWEY_BUILD)/5_place.odb)
+FOWEY_PLACED := $(if $(wildcard $(call fowey_script,scan)),$(FOWEY_BUILD)/5s_scan.odb,$(FOWEY_BUILD)/5_place.odb)
 FOWEY_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FOWEY_BACKEND_TCL := $(FOWEY_SETUP) flow/stage.tcl
 
 .PHONY: cts route eco final gds handoff clock-report
 
 # CLOCK TREE
-$(FOWEY_BUILD)/hash/cts.sha: $(FOWEY_PLACED) $(FOWEY_BACKEND_TCL) flow/clock.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/cts.sha: $(FOWEY_PLACED) $(FOWEY_BACKEND_TCL) $(call fowey_script,clock) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/6_cts.odb: $(FOWEY_BUILD)/hash/cts.sha
 	@mkdir -p $(FOWEY_BUILD)/reports
-	$(FOWEY_ENV) STAGE_INPUT=$(notdir $(FOWEY_PLACED)) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/6_cts.log flow/clock.tcl
+	$(FOWEY_ENV) STAGE_INPUT=$(notdir $(FOWEY_PLACED)) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/6_cts.log $(call fowey_script,clock)
 
 cts: $(FOWEY_BUILD)/6_cts.odb
 
 # GLOBAL ROUTE
 # Stops on any overflow, after the database is written.
-$(FOWEY_BUILD)/hash/grt.sha: $(FOWEY_BUILD)/6_cts.odb $(FOWEY_BACKEND_TCL) flow/route.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/grt.sha: $(FOWEY_BUILD)/6_cts.odb $(FOWEY_BACKEND_TCL) $(call fowey_script,route) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/7_grt.odb: $(FOWEY_BUILD)/hash/grt.sha
-	$(FOWEY_ENV) STAGE_INPUT=6_cts.odb ROUTE_STEP=global $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt.log flow/route.tcl
+	$(FOWEY_ENV) STAGE_INPUT=6_cts.odb ROUTE_STEP=global $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt.log $(call fowey_script,route)
 
 # REPAIR ON GLOBAL ROUTES
 # Electrical repair in rounds on the nets' global routes, then setup, hold and antennas once more.
-$(FOWEY_BUILD)/hash/grt_repair.sha: $(FOWEY_BUILD)/7_grt.odb $(FOWEY_BACKEND_TCL) flow/grt_repair.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/grt_repair.sha: $(FOWEY_BUILD)/7_grt.odb $(FOWEY_BACKEND_TCL) $(call fowey_script,grt_repair) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/7_grt_repair.odb: $(FOWEY_BUILD)/hash/grt_repair.sha
-	$(FOWEY_ENV) STAGE_INPUT=7_grt.odb $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt_repair.log flow/grt_repair.tcl
+	$(FOWEY_ENV) STAGE_INPUT=7_grt.odb $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/7_grt_repair.log $(call fowey_script,grt_repair)
 
 # DETAILED ROUTE
-$(FOWEY_BUILD)/hash/route.sha: $(FOWEY_BUILD)/7_grt_repair.odb $(FOWEY_BACKEND_TCL) flow/route.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/route.sha: $(FOWEY_BUILD)/7_grt_repair.odb $(FOWEY_BACKEND_TCL) $(call fowey_script,route) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/8_route.odb: $(FOWEY_BUILD)/hash/route.sha
 	$(FOWEY_ENV) STAGE_INPUT=7_grt_repair.odb ROUTE_STEP=detailed $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/8_route.log \
-	  flow/route.tcl
+	  $(call fowey_script,route)
 
 route: $(FOWEY_BUILD)/8_route.odb
 
@@ -48,23 +48,23 @@ route: $(FOWEY_BUILD)/8_route.odb
 # Slew, capacitance, setup and hold on the routed wires, as an ECO: new and resized cells move, and only their nets
 # are routed again. The routed database is extracted in a session of its own, since the router cannot read back the
 # wires that extraction rewrites.
-$(FOWEY_BUILD)/hash/eco.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) flow/eco.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/eco.sha: $(FOWEY_BUILD)/8_route.odb $(FOWEY_BACKEND_TCL) $(call fowey_script,eco) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/9_eco_input_slow.spef: $(FOWEY_BUILD)/hash/eco.sha
-	$(FOWEY_ENV) ECO_STEP=extract $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco_extract.log flow/eco.tcl
+	$(FOWEY_ENV) ECO_STEP=extract $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco_extract.log $(call fowey_script,eco)
 
 $(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/9_eco_input_slow.spef
-	$(FOWEY_ENV) ECO_STEP=repair $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log flow/eco.tcl
+	$(FOWEY_ENV) ECO_STEP=repair $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log $(call fowey_script,eco)
 
 eco: $(FOWEY_BUILD)/9_eco.odb
 
 # FINAL DATABASE, DEF AND NETLIST
-$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) flow/finish.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) $(call fowey_script,finish) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha
-	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/final.log flow/finish.tcl
+	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/final.log $(call fowey_script,finish)
 
 $(FOWEY_BUILD)/final.def $(FOWEY_BUILD)/final.v $(FOWEY_BUILD)/final.pg.v: $(FOWEY_BUILD)/final.odb
 
@@ -94,15 +94,15 @@ FOWEY_HANDOFF_LIB := $(FOWEY_HANDOFF_CORNERS:%=$(FOWEY_HANDOFF)/fowey_%.lib)
 FOWEY_HANDOFF_SDC := $(addprefix $(FOWEY_HANDOFF)/fowey_,func.sdc shift.sdc mbist.sdc)
 FOWEY_HANDOFF_COPIES := $(addprefix $(FOWEY_HANDOFF)/fowey,.gds .v .pg.v)
 
-$(FOWEY_BUILD)/hash/handoff.sha: $(FOWEY_BUILD)/final.odb flow/handoff.tcl $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/handoff.sha: $(FOWEY_BUILD)/final.odb $(call fowey_script,handoff) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_HANDOFF)/fowey.lef $(FOWEY_HANDOFF_SPEF) &: $(FOWEY_BUILD)/hash/handoff.sha
-	$(FOWEY_ENV) HANDOFF_STEP=extract $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/handoff_extract.log flow/handoff.tcl
+	$(FOWEY_ENV) HANDOFF_STEP=extract $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/handoff_extract.log $(call fowey_script,handoff)
 
 $(FOWEY_HANDOFF_LIB): $(FOWEY_HANDOFF)/fowey_%.lib: $(FOWEY_HANDOFF)/fowey_%.spef
 	$(FOWEY_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$* $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/handoff_$*.log \
-	  flow/handoff.tcl
+	  $(call fowey_script,handoff)
 
 $(FOWEY_HANDOFF)/fowey_func.sdc: constraints/board.sdc constraints/func.sdc constraints/crossings.sdc
 $(FOWEY_HANDOFF)/fowey_shift.sdc: constraints/board.sdc constraints/shift.sdc
@@ -132,7 +132,7 @@ clock-report:
 # WIRE CAPACITANCE CORRELATION
 # The final database's extracted wire capacitance at slow against the flow's placement and global-route estimates on
 # the global-route database, by routed length (runs/parasitic_correlation.rst).
-RC_SPEF ?= build/signoff/fowey/parasitics/slow_1p08V_125C.spef
+RC_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 RC_BUILD := $(FOWEY_BUILD)/rc
 
 .PHONY: rc-correlation

@@ -11,7 +11,7 @@ NETLIST = Path(os.environ.get("NETLIST", "build/fowey/synth.v"))
 
 # Name prefixes of the cells that each step adds, and why
 KINDS = [
-    (r"^master:sg13g2_tie", "tie cell", "one a tied pin, from repair_tie_fanout, mostly reset pins of flops without a reset"),
+    (r"^master:sg13g2_tie", "tie cell", "reset pins of flops without a reset and SRAM inputs: one a pin from repair_tie_fanout at release 1.1, up to 8 a tie from release 1.2"),
     (r"^master:(bondpad|sg13g2_Filler|sg13g2_Corner)", "pad ring cell", "bond pads, pad fillers and corners"),
     (r"^(TAP|tap)", "well tap", "rows need taps"),
     (r"^sram_diode_", "antenna diode", "beside SRAM inputs and outputs, for the abstract's missing antenna data"),
@@ -21,6 +21,7 @@ KINDS = [
     (r"^clock_delay_", "clock delay cell", "balancing branches to the latest register"),
     (r"^clock_", "clock tree cell", "clock tree, other"),
     (r"^scan_", "scan cell", "head gates, delay cells, hop buffers, output muxes"),
+    (r"^fanout_tree_", "fanout tree buffer", "trees by placement for nets of more than 8 loads (release 1.2)"),
     (r"^(place|wire|fanout|load_slew|max_cap)\d+", "repair_design buffer", "slew, capacitance, fanout and long wires"),
     (r"^(rebuffer|split)\d+", "repair_timing buffer", "setup buffering"),
     (r"^clone\d+", "repair_timing clone", "setup cloning"),

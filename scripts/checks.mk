@@ -1,10 +1,10 @@
 # PROJECT CHECKS
-# What sign-off does not measure. Results go to build/checks/.
+# What sign-off does not measure. Results go to build/checks/, or build/checks-RELEASE/ for a later release.
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(RELEASE_SUFFIX)
 CHECKS_OPENROAD := openroad -python -exit -no_init -threads 4
-CHECKS_ODB ?= build/fowey/4_gpl.odb
-CHECKS_NETLIST ?= build/fowey/synth.v
+CHECKS_ODB ?= $(FOWEY_BUILD)/4_gpl.odb
+CHECKS_NETLIST ?= $(FOWEY_BUILD)/synth.v
 CHAINS ?= 1
 CHECKS_SIGNOFF_BENCH := $(CHECKS_BUILD)/signoff_bench/bench
 
@@ -59,7 +59,7 @@ bench-long-fault: $(CHECKS_SIGNOFF_BENCH)/build.log.cmd
 
 # STATIC IR DROP
 # Worst drop and a map for VDD and VSS at 1.25 times the workload's power, from the sign-off run's ir folder.
-IR_FOLDER ?= build/signoff/fowey/ir
+IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 
 .PHONY: ir-report
 ir-report:
@@ -71,3 +71,15 @@ ir-report:
 cell-report:
 	@ODB=$(CHECKS_ODB) NETLIST=$(CHECKS_NETLIST) $(CHECKS_OPENROAD) scripts/cell_growth.py 2>&1 | \
 	  grep -v "^OpenROAD\|^Features\|^This program\|^Components"; test $${PIPESTATUS[0]} -eq 0
+
+# RELEASE CHECKSUMS
+# The final netlist, DEF and GDS (with its header dates set to zero) of a build against the checksums recorded from
+# the release's own build: 'make gds release-checksums RELEASE=1.1' from an empty build folder must match.
+RELEASE_SUMS := runs/release_$(subst .,_,$(RELEASE)).sha256
+
+.PHONY: release-checksums release-checksums-record
+release-checksums:
+	python3 scripts/release_checksums.py --build $(FOWEY_BUILD) --check $(RELEASE_SUMS)
+
+release-checksums-record:
+	python3 scripts/release_checksums.py --build $(FOWEY_BUILD) --write $(RELEASE_SUMS)

@@ -1,6 +1,6 @@
 # PIN TABLE
 # doc/pins.rst from a routed database, its scan chain file and the constraints of every mode.
-PINS_ODB ?= build/fowey/final.odb
+PINS_ODB ?= $(FOWEY_BUILD)/final.odb
 PINS_CHAINS ?= $(dir $(PINS_ODB))scan_chains.txt
 PINS_OUT ?= doc/pins.rst
 
@@ -15,13 +15,13 @@ pins:
 HANDOFF_VIEWS ?= $(FOWEY_HANDOFF)
 
 handoff-check: $(addprefix $(HANDOFF_VIEWS)/,fowey.lef fowey.v $(notdir $(FOWEY_HANDOFF_LIB) $(FOWEY_HANDOFF_SPEF)))
-	HANDOFF_DIR=$(HANDOFF_VIEWS) $(FOWEY_OPENROAD) -log $(HANDOFF_VIEWS)/handoff_check.log flow/handoff_check.tcl
+	HANDOFF_DIR=$(HANDOFF_VIEWS) $(FOWEY_OPENROAD) -log $(HANDOFF_VIEWS)/handoff_check.log $(call fowey_script,handoff_check)
 	@tail -n 1 $(HANDOFF_VIEWS)/handoff_check.log | grep -qx "handoff-check PASS"
 
 # HAND-OFF REPORTS
 # The timing reports of the sign-off run in every mode and corner, with the clock report and the IR maps of the same
 # make signoff, next to the views.
-HANDOFF_SIGNOFF ?= build/signoff/fowey
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_REPORTS := $(FOWEY_HANDOFF)/reports
 
 .PHONY: handoff-reports

@@ -1,4 +1,7 @@
 include = "signoff/fowey.limits.toml"
+# Release 1.1 is judged as fowey, a later release as its variant (make RELEASE=1.2 passes -D release=-1.2), with
+# rows of its own in runs/signoff.csv.
+name = "fowey$release"
 design = "design.json"
 # The drc check's slowest part, the first of the kit's extra-rule decks, took 104 minutes alone on one core on the
 # routed design (runs/routed_design.rst), so every tool gets eight times its default time.
@@ -6,6 +9,7 @@ patience = 8
 
 # Another build folder or a stage other than the final one serves trial runs while the back end is built.
 [vars]
+release = ""
 build = "fowey"
 stage = "final"
 

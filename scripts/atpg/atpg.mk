@@ -1,12 +1,14 @@
+# The test program of each release has its own folder: build/atpg, or build/atpg-RELEASE for a later release.
+ATPG_BUILD := build/atpg$(RELEASE_SUFFIX)
+
 # FAULT SIMULATOR
-build/atpg/libfsim.so: scripts/atpg/fsim.cpp
-	mkdir -p build/atpg
+$(ATPG_BUILD)/libfsim.so: scripts/atpg/fsim.cpp
+	mkdir -p $(ATPG_BUILD)
 	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
 
 # PRODUCTION TEST PATTERNS
 # Stuck-at patterns for the final netlist, and their proof on it. The SAT solver comes from PyPI into a
 # virtual environment of the build, pinned in scripts/atpg/requirements.txt.
-ATPG_BUILD := build/atpg
 ATPG_NETLIST ?= $(FOWEY_BUILD)/final.v
 ATPG_CHAINS ?= $(FOWEY_BUILD)/scan_chains.txt
 ATPG_OUT ?= $(ATPG_BUILD)/final
