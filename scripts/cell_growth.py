@@ -21,7 +21,7 @@ KINDS = [
     (r"^clock_delay_", "clock delay cell", "balancing branches to the latest register"),
     (r"^clock_", "clock tree cell", "clock tree, other"),
     (r"^scan_", "scan cell", "head gates, delay cells, hop buffers, output muxes"),
-    (r"^fanout_tree_", "fanout tree buffer", "trees by placement for nets of more than 8 loads (release 1.2)"),
+    (r"^fanout_tree_", "fanout tree buffer", "trees by placement for nets of more than 1,000 loads (release 1.2)"),
     (r"^(place|wire|fanout|load_slew|max_cap)\d+", "repair_design buffer", "slew, capacitance, fanout and long wires"),
     (r"^(rebuffer|split)\d+", "repair_timing buffer", "setup buffering"),
     (r"^clone\d+", "repair_timing clone", "setup cloning"),

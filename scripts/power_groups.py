@@ -17,18 +17,19 @@ from collections import OrderedDict
 GROUPS = [
     ("pads", lambda name, cell: cell.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))),
     ("SRAMs", lambda name, cell: cell.startswith("RM_IHPSG13")),
-    ("flops", lambda name, cell: re.match(r"sg13g2_s?d[fl]", cell) is not None),
     ("clock trunk", lambda name, cell: name.startswith("clock_trunk_")),
     ("clock leaf buffers", lambda name, cell: name.startswith("clock_leaf_")),
     ("clock delay cells", lambda name, cell: name.startswith("clock_delay_")),
     ("clock gates", lambda name, cell: "gcp" in cell),
     ("fanout tree buffers", lambda name, cell: name.startswith("fanout_tree_")),
     ("repair_design buffers", lambda name, cell: re.match(r"(place|wire|fanout|load_slew|max_cap)\d+$", name)),
-    ("hold cells", lambda name, cell: re.match(r"hold\d+$", name)),
     ("setup buffers and clones", lambda name, cell: re.match(r"(rebuffer|split|clone)\d+$", name)),
     ("port buffers", lambda name, cell: re.match(r"(input|output)\d+$", name)),
     ("scan cells", lambda name, cell: name.startswith("scan_")),
+    ("hold and delay cells", lambda name, cell: name.startswith("hold") or cell.startswith("sg13g2_dlygate")),
+    ("flops and latches", lambda name, cell: re.match(r"sg13g2_(s?df|dll|dlh)", cell) is not None),
     ("ties and diodes", lambda name, cell: cell.startswith(("sg13g2_tie", "sg13g2_antenna"))),
+    ("fill", lambda name, cell: cell.startswith(("sg13g2_fill", "sg13g2_decap"))),
     ("other logic", lambda name, cell: True),
 ]
 
@@ -58,9 +59,9 @@ def main():
     if len(rows) < 2:
         fail(f"{args.instances} has no rows")
     header = rows[0]
-    name_at = column(header, "instance", "name")
-    cell_at = column(header, "cell", "master", "lib_cell")
-    total_at = column(header, "total_mw", "total", "power_mw")
+    name_at = column(header, "instance")
+    cell_at = column(header, "cell")
+    total_at = column(header, "total_w")
     sums = OrderedDict((group, [0, 0.0]) for group, _ in GROUPS)
     for number, row in enumerate(rows[1:], 2):
         if not row:
@@ -75,8 +76,7 @@ def main():
                 sums[group][0] += 1
                 sums[group][1] += total
                 break
-    unit = header[total_at]
-    scale = 1000.0 if unit.strip().lower() == "total" and max(s[1] for s in sums.values()) < 0.1 else 1.0
+    scale = 1000.0  # the file is in watts
     everything = sum(s[1] for s in sums.values()) * scale
     core = everything - sums["pads"][1] * scale
     print(f"{'group':28s} {'cells':>7s} {'mW':>8s}")
@@ -87,7 +87,7 @@ def main():
     if args.report:
         figures = json.load(open(args.report)).get("figures", {})
         for key in ("power_mw", "pad_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-                    "macro_power_mw", "leakage_power_mw", "cell_area_um2", "placed_cells"):
+                    "macro_power_mw", "leakage_power_mw"):
             if key not in figures:
                 fail(f"no figure {key} in {args.report}")
             print(f"sign-off {key} {figures[key]}")

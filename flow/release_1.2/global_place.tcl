@@ -1,8 +1,9 @@
 # RELEASE 1.2: GLOBAL PLACEMENT WITH SHARED TIES AND FANOUT TREES
 # Global placement as in release 1.1. Most of the buffers that its timing-driven rounds keep split nets of more
-# than 8 loads, mostly with sg13g2_buf_1. recovery.py takes those of nets of more than 64 loads out and gives each
-# such net a tree built by placement with fewer cells, and it shares the tie cells. Slew, capacitance and long wires
-# are then repaired on the placed database as in release 1.1, with the same 20% margins.
+# than 8 loads, mostly with sg13g2_buf_1. recovery.py takes those of the nets of more than 1,000 loads out (scan_en,
+# core_rst_n, link_rst_n) and gives each a tree built by placement with fewer cells, and it shares the tie cells.
+# Slew, capacitance and long wires are then repaired on the placed database as in release 1.1, with the same 20%
+# margins.
 source flow/setup.tcl
 load_stage 3_pdn.odb
 

@@ -1,7 +1,6 @@
 """Release 1.2: edits by placement that are too slow in Tcl, run by openroad -python from a stage's script.
 
     recovery.py share IN.odb OUT.odb   fanout splits out, shared tie cells and fanout trees on a globally placed database
-    recovery.py guard IN.odb OUT.txt   the cells that downsizing must hold, one name a line
 
 Only release 1.2's stages call it.
 """
@@ -16,8 +15,7 @@ from openroad import Design, Tech
 
 TIE_SPAN = 150.0     # um, half perimeter of a tie's group
 FANOUT = 8           # the Liberty fanout limit, which sign-off checks on every net
-TREE_LOADS = 64      # nets of more loads get a tree of their own; smaller ones keep global placement's
-GUARD_SPAN = 300.0   # um, pins' half perimeter over which a driver is not downsized
+TREE_LOADS = 1000    # nets of more loads get a tree of their own; smaller ones keep global placement's
 SRAM_PREFIX = "RM_IHPSG13_"
 
 
@@ -129,8 +127,9 @@ def group_load(top, items):
 def strip_fanout_splits(top):
     """Global placement keeps the buffers of its timing-driven repair, named placeN: fanout splits, mostly of
     sg13g2_buf_1, and repeaters on long wires. The trees of nets of more than TREE_LOADS loads are taken out and the
-    net joined again, for fanout_trees to rebuild with fewer cells. Smaller nets keep theirs, which the timing-driven
-    placement placed with the logic: rebuilt after it, their trees were slower (runs/release_1_2_recovery.rst)."""
+    net joined again, for fanout_trees to rebuild with fewer cells: scan_en, core_rst_n and link_rst_n, quiet in
+    function. Smaller nets keep theirs, which the timing-driven placement placed with the logic: rebuilt after it, the
+    trees of the 100 nets over 64 loads crowded global routing and its repair (runs/release_1_2_recovery.rst)."""
     block = top.block
 
     def repaired(inst):
@@ -288,55 +287,20 @@ def fanout_trees(top):
           f"({', '.join(f'{k} {v}' for k, v in sorted(sizes.items()))})")
 
 
-def guard(top):
-    """Cells that downsizing holds: pads, clock tree cells, clock gates, delay and hold cells, tie and scan cells,
-    drivers of SRAM inputs and drivers of nets whose pins span over GUARD_SPAN."""
-    names = []
-    for inst in top.block.getInsts():
-        master = inst.getMaster()
-        name = inst.getName()
-        if not master.isCore() or master.getName().startswith(("sg13g2_fill", "sg13g2_antenna", "sg13g2_decap")):
-            continue
-        held = bool(re.match(r"(clock_|hold|scan_)", name)) or bool(re.search(r"gcp|dlygate|tie", master.getName()))
-        if not held:
-            for iterm in inst.getITerms():
-                net = iterm.getNet()
-                if not iterm.isOutputSignal() or net is None:
-                    continue
-                points = []
-                for load in net.getITerms():
-                    if load.isInputSignal() and load.getInst().getMaster().getName().startswith(SRAM_PREFIX):
-                        held = True
-                    points.append(top.location(load))
-                if points:
-                    x0, y0, x1, y1 = extent(points)
-                    if (x1 - x0) + (y1 - y0) > GUARD_SPAN:
-                        held = True
-        if held:
-            names.append(name)
-    return names
-
-
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("share", "guard"):
-        fail("usage: recovery.py share|guard IN.odb OUT")
+    if len(sys.argv) != 4 or sys.argv[1] != "share":
+        fail("usage: recovery.py share IN.odb OUT.odb")
     step, source, target = sys.argv[1:]
     tech = Tech()
     design = Design(tech)
     design.evalTclString("source flow/setup.tcl")
     design.readDb(source)
     top = Block(design)
-    if step == "share":
-        strip_fanout_splits(top)
-        share_ties(top)
-        fanout_trees(top)
-        design.evalTclString("global_connect")
-        design.writeDb(target)
-    else:
-        names = guard(top)
-        with open(target, "w") as out:
-            out.write("".join(f"{name}\n" for name in names))
-        print(f"downsizing guard: {len(names)} cells held")
+    strip_fanout_splits(top)
+    share_ties(top)
+    fanout_trees(top)
+    design.evalTclString("global_connect")
+    design.writeDb(target)
 
 
 main()
