@@ -168,3 +168,43 @@ The plan for the production test patterns of release 1.1 was read against the re
      - serious
      - ``test_mode`` = 1 is the only constant; every removed fault is listed with its class; samples of each removed class are proved again by an independent miter, and one it can detect fails the run.
      - ``make atpg-sim``: SymbiYosys miter on a sample of each removed class and on one known detectable fault (``scripts/atpg/miter.py``)
+
+Release 1.2 recovery review
+---------------------------
+
+The plan for release 1.2, a base-layer revision that removes cells and power that the flow added without cause, was read against the requirements, the released flow, its records and the sign-off configuration. Each row names the test or run that covers the fix and says how far it has run; the figures are in runs/release_1_2_recovery.rst. Release 1.2 is not signed off, so the rows that rest on its sign-off run are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A settings switch inside release 1.1's flow scripts (tie fanout in the floorplan, repair margins, buffering at global route, clock balancing) changes 1.1's build with nothing to show it, and once the default moves nothing rebuilds 1.1.
+     - serious
+     - Every file that release 1.1's stages read stays byte-identical; release 1.2's steps live in ``flow/release_1.2/``, chosen by ``RELEASE``, which every stage's hash stamp names.
+     - ``make gds release-checksums RELEASE=1.1`` from an empty build folder with the default set to 1.2, against the checksums of release 1.1's own build (``runs/release_1_1.sha256``): the rebuild (clean clone of 10fd485 with the default set to 1.2, ``make gds RELEASE=1.1``) gave release 1.1's figures at every stage through the global route repair, and was still in detailed routing when this was written, so the checksum comparison is open; to be repeated at the commit that makes 1.2 the default
+   * - A2
+     - With ``make signoff`` kept on 1.1, a variant run of the revision still points the own checks at ``build/fowey/final.*``, and ``make atpg`` overwrites 1.1's patterns.
+     - serious
+     - ``RELEASE`` also sets the sign-off variant (``fowey-1.2``) with its own rows in ``runs/signoff.csv``, the database of every own check and the test program's folder (``build/fowey-1.2``, ``build/checks-1.2``, ``build/atpg-1.2``); ``make signoff`` builds one release per run.
+     - ``make signoff RELEASE=1.2 THREADS=8`` on a clean checkout: its first run (commit 10fd485) built only release 1.2's paths (``build/fowey-1.2``) through the clock tree and was stopped in the repair at global route; open until a run passes
+   * - A3
+     - Slack targets set at release 1.1's figures sit inside the flow's own error, so a revision closed where the scripts aim can miss them by chance, and chasing them adds hold buffers.
+     - serious
+     - The flow's margins stay as released (0.05 ns); sign-off needs no negative slack in any mode or corner, and 1.1's +0.061 / +0.073 ns are reported beside the revision's, with the path of a smaller figure.
+     - the ECO report and the slack check of the release 1.2 sign-off run: open, no run has reached the ECO
+   * - A4
+     - The power target had no budget, and clock trims were judged on skew and insertion only, though leaf buffers were sized up to meet the 150 ps clock pin slew at typical.
+     - serious
+     - The saving is budgeted by group from release 1.1's per-instance power (``scripts/power_groups.py``); clock changes are also held to the clock pin slew and the port registers' spread.
+     - the baseline by group (``scripts/power_groups.py`` on release 1.1's sign-off power run) and ``make clock-report`` at the clock tree of trial 5 (pass); the power and clocks checks of the release 1.2 sign-off run are open
+   * - A5
+     - Lower repair margins and unguarded downsizing reopen electrical misses that the ECO cannot absorb: routes round the SRAM block run 1.16 to 1.83 times their estimate.
+     - serious
+     - The 20% margins stay where nets are repaired on estimates. Downsizing ran before the electrical rounds at global route and held pads, clock and delay cells, drivers of SRAM inputs and nets whose pins span over 300 um, but it still took setup from TNS -350 to -785 ns on the estimate, so release 1.2 does not downsize. The ECO's changed cells are to be reported against eco 8's 554.
+     - trial 4's global route repair (downsizing, then 8 pins over their limits after the electrical rounds) and trial 5's (without it); the ECO's detailed route and the electrical check of a release 1.2 sign-off run are open

@@ -393,3 +393,48 @@ The table has one row for each run that decided something. Timing is setup in mo
      - not run
      - not measured
      - Global route repair (section Where the rebuffer chains come from)
+   * - release 1.2 baseline
+     - clean clone of 434948d, ``make gds``; ``signoff run --only power`` and ``make cell-report`` on its final database: release 1.1's layout again (same figures at every stage), 40.829 mW, 28.145 mW without pads, by group
+     - -0.928 (grt repair)
+     - -14.03
+     - +0.050
+     - 0
+     - not run
+     - 56.4%
+     - Release 1.2 recovery (Baseline)
+   * - release 1.2 trial 2
+     - fanout splits of every net over 8 loads rebuilt after global placement, trees sized for 250 ps; stopped in the repair at global route
+     - -6.424 (grt, before repair)
+     - -1,284
+     - -0.482
+     - 0
+     - not run
+     - not measured
+     - Release 1.2 recovery (Fanout trees)
+   * - release 1.2 attempt
+     - clean clone of 10fd485, ``make signoff RELEASE=1.2 THREADS=8``, trees of 100 nets over 64 loads rebuilt: 73 extra congestion iterations at global route, stopped after 69 minutes in the repair at global route
+     - -5.810 (grt, before repair)
+     - -958.9
+     - -0.803
+     - 0
+     - not run
+     - not measured
+     - Release 1.2 recovery (Fanout trees)
+   * - release 1.2 trial 4
+     - no tree rebuilt, downsizing at global route: global route as release 1.1's; downsizing took TNS from -350 to -785 ns
+     - -1.037 (grt repair)
+     - -48.28
+     - +0.042
+     - 0
+     - not run
+     - not measured
+     - Release 1.2 recovery (Fanout trees, Downsizing)
+   * - release 1.2 trial 5
+     - the trees of ``scan_en``, ``core_rst_n`` and ``link_rst_n`` rebuilt, no downsizing: the flow of this commit, through the global route repair
+     - -1.789 (grt repair)
+     - -35.85
+     - +0.023
+     - 0
+     - not run
+     - not measured
+     - Release 1.2 recovery (Fanout trees)
