@@ -187,7 +187,7 @@ The plan for release 1.2, a base-layer revision that removes cells and power tha
      - A settings switch inside release 1.1's flow scripts (tie fanout in the floorplan, repair margins, buffering at global route, clock balancing) changes 1.1's build with nothing to show it, and once the default moves nothing rebuilds 1.1.
      - serious
      - Every file that release 1.1's stages read stays byte-identical; release 1.2's steps live in ``flow/release_1.2/``, chosen by ``RELEASE``, which every stage's hash stamp names.
-     - ``make gds release-checksums RELEASE=1.1`` from an empty build folder with the default set to 1.2, against the checksums of release 1.1's own build (``runs/release_1_1.sha256``): the rebuild (clean clone of 10fd485 with the default set to 1.2, ``make gds RELEASE=1.1``) gave release 1.1's figures at every stage through the global route repair, and was still in detailed routing when this was written, so the checksum comparison is open; to be repeated at the commit that makes 1.2 the default
+     - ``make gds release-checksums RELEASE=1.1 THREADS=8`` from an empty build folder on a clean clone of commit 813a45e with the default set to 1.2 (the Makefile line that the default switch changes), against the checksums of release 1.1's own build (``runs/release_1_1.sha256``): final.v, final.def and final.gds equal, every stage figure equal to the baseline build's (runs/release_1_2_recovery.rst, run "release 1.1 rebuild 2"); pass
    * - A2
      - With ``make signoff`` kept on 1.1, a variant run of the revision still points the own checks at ``build/fowey/final.*``, and ``make atpg`` overwrites 1.1's patterns.
      - serious

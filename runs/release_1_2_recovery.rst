@@ -16,8 +16,11 @@ Runs
      - ``make gds`` on a clean clone of commit 434948d (release 1.1's design and flow, the commit that recorded release 1.1), empty ``build/``, 2026-12-22 20:40 to 2026-12-23 00:19 UTC; ``signoff run signoff/fowey.toml --only power`` and ``make cell-report`` on its final database
      - the baseline below and the checksums of release 1.1's final netlist and layout (``runs/release_1_1.sha256``, ``scripts/release_checksums.py``)
    * - release 1.1 rebuild
-     - ``make gds RELEASE=1.1`` on a clean clone of commit 10fd485 with the default release set to 1.2 in a local commit, empty ``build/``, started 2026-12-23 00:00 UTC; the same stage figures as the baseline build through the global route repair (``reports/stages.txt`` equal line for line); still in detailed routing when this record was written
-     - the A1 test: ``make release-checksums RELEASE=1.1`` on its GDS, open
+     - ``make gds RELEASE=1.1`` on a clean clone of commit 10fd485 with the default release set to 1.2 in a local commit, empty ``build/``, started 2026-12-23 00:00 UTC; the same stage figures as the baseline build through the global route repair (``reports/stages.txt`` equal line for line); stopped in detailed routing by the end of the session
+     - none beyond the stage figures
+   * - release 1.1 rebuild 2 (A1)
+     - ``make gds release-checksums RELEASE=1.1 THREADS=8`` on a clean clone of commit 813a45e with the default release set to 1.2 in a local commit (the one-line change to the Makefile that the release commit makes), empty ``build/``, 2026-12-23 02:40 to 06:42 UTC, beside the release run; every line of ``reports/stages.txt`` equal to the baseline build's, the ECO changed 554 cells
+     - the A1 test: final.v, final.def and final.gds equal ``runs/release_1_1.sha256`` (``release-checksums PASS``)
    * - trial 1
      - release 1.2's global placement script on a copy of the baseline's power grid database, every buffer that global placement kept taken out, then release 1.2's tie, tree and clock steps by hand, through the clock tree
      - fanout trees, attempt 1; clock leaves, first sizing
@@ -170,7 +173,7 @@ Fix: ``recovery.py share`` takes the splits out of a net's tree and builds the t
 
 Attempt 2 put every small net's tree after the placement that had placed the logic round the old one, with weaker buffers: the rebuilt trees met the bar with 1,230 fewer cells but routed round the SRAM block far slower. Attempt 3 kept global placement's trees on the 803 nets of 9 to 64 loads, where minimal trees would save about 400 cells in all, and rebuilt the 100 nets over 64 loads (``scan_en``, the resets, the MBIST pattern and expected buses, the bucket and slot selects): 4,483 splits became 3,625 tree buffers. Its global route needed 73 extra congestion iterations for no overflow, at 16.2% of the routing resources against release 1.1's 14.7%, although the nets' half perimeters summed to 3,146 mm against 3,223 mm on the globally placed database: the rebuilt trees' buffers sit at their groups' centres, which the placer never saw. Attempt 4 below ties the congestion to the rebuilt trees; where in the channels they crowd was not mapped. Its worst path at global route ran from ``table_read_slot[0]`` through its tree (two ``sg13g2_buf_16`` levels) into a long SRAM read-out net (``u_walk._675_``, 0.46 pF at 6.2 ns slew before repair). The repair at global route then spent over an hour in incremental routing of the nets it buffered, against 16 minutes for the whole stage at release 1.1, and the release run was stopped there.
 
-Attempt 4 left every tree as global placement made it and kept the other steps. Its global route matched release 1.1's (16 extra iterations, -3.675 ns before repair against -3.964 ns), so the congestion and the slow repair of attempt 3 came from the rebuilt trees, not from the shared ties. Attempt 5 rebuilds only the three control nets of over 1,000 loads, whose trees carry no timing in the virus window and meet the bar with 491 fewer buffers (2,226 to 1,735). The flow of this commit takes attempt 5 (``TREE_LOADS = 1000`` in ``flow/release_1.2/lib/recovery.py``). Its global route repair ended at -1.789 ns (TNS -35.9 ns on 143 endpoints) against release 1.1's -0.928 ns (TNS -14.0 ns on 52), on a 64-bit counter's carry chain below a gated clock branch that the smaller leaves and their balancing made later; release 1.1's ECO needed 554 cells to close -0.928 ns, and whether release 1.2's closes its figure, with how many cells, is open until a run reaches it.
+Attempt 4 left every tree as global placement made it and kept the other steps. Its global route matched release 1.1's (16 extra iterations, -3.675 ns before repair against -3.964 ns), so the congestion and the slow repair of attempt 3 came from the rebuilt trees, not from the shared ties. Attempt 5 rebuilds only the three control nets of over 1,000 loads, whose trees carry no timing in the virus window and meet the bar with 491 fewer buffers (2,226 to 1,735). The flow of this commit takes attempt 5 (``TREE_LOADS = 1000`` in ``flow/release_1.2/lib/recovery.py``). Its global route repair ended at -1.789 ns (TNS -35.9 ns on 143 endpoints) against release 1.1's -0.928 ns (TNS -14.0 ns on 52). In both releases the ten worst paths of the stage report (``reports/grt_repair_setup.rpt``) run from a low bit of the 64-bit packet counter in ``u_registers`` along its carry, and each passes through rebuffer cells that the repair strung in series: 38 and 44 on release 1.2's two worst paths (-1.789 and -1.564 ns), 38 on release 1.1's worst (-0.928 ns), and 3 to 5 on the next eight of each. The first path outside the counter has +0.001 ns in release 1.2 and +0.029 ns in release 1.1. The ECO takes chained rebuffer cells out before it repairs (runs/eco_route.rst), as it did at release 1.1, so the figure at this stage overstates what the ECO has to close.
 
 3. SRAM pin diodes
 ------------------

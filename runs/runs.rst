@@ -438,3 +438,12 @@ The table has one row for each run that decided something. Timing is setup in mo
      - not run
      - not measured
      - Release 1.2 recovery (Fanout trees)
+   * - release 1.1 rebuild 2
+     - clean clone of 813a45e with the default release set to 1.2, ``make gds release-checksums RELEASE=1.1 THREADS=8``: every stage figure as the baseline's, final netlist, DEF and GDS equal to release 1.1's checksums
+     - -0.030 (ECO)
+     - -0.03
+     - +0.043
+     - 0
+     - not run
+     - release 1.1's (the same DEF)
+     - Release 1.2 recovery (Runs)
