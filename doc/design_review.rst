@@ -192,19 +192,19 @@ The plan for release 1.2, a base-layer revision that removes cells and power tha
      - With ``make signoff`` kept on 1.1, a variant run of the revision still points the own checks at ``build/fowey/final.*``, and ``make atpg`` overwrites 1.1's patterns.
      - serious
      - ``RELEASE`` also sets the sign-off variant (``fowey-1.2``) with its own rows in ``runs/signoff.csv``, the database of every own check and the test program's folder (``build/fowey-1.2``, ``build/checks-1.2``, ``build/atpg-1.2``); ``make signoff`` builds one release per run.
-     - ``make signoff RELEASE=1.2 THREADS=8`` on a clean checkout: its first run (commit 10fd485) built only release 1.2's paths (``build/fowey-1.2``) through the clock tree and was stopped in the repair at global route; open until a run passes
+     - ``make signoff RELEASE=1.2 THREADS=8`` on a clean checkout: the runs of commits 10fd485 and 813a45e built only release 1.2's paths (``build/fowey-1.2``; the second through the ECO, stopped there), and a partial sign-off on the second's route stage database reported as ``fowey-1.2``; open until a run passes and records its rows
    * - A3
      - Slack targets set at release 1.1's figures sit inside the flow's own error, so a revision closed where the scripts aim can miss them by chance, and chasing them adds hold buffers.
      - serious
      - The flow's margins stay as released (0.05 ns); sign-off needs no negative slack in any mode or corner, and 1.1's +0.061 / +0.073 ns are reported beside the revision's, with the path of a smaller figure.
-     - the ECO report and the slack check of the release 1.2 sign-off run: open, no run has reached the ECO
+     - the ECO report and the slack check of the release 1.2 sign-off run: open; the run of 813a45e reached the ECO (523 cells changed against eco 8's 554) but was stopped in its detailed route on shorts at the SRAM edges (runs/release_1_2.rst)
    * - A4
      - The power target had no budget, and clock trims were judged on skew and insertion only, though leaf buffers were sized up to meet the 150 ps clock pin slew at typical.
      - serious
      - The saving is budgeted by group from release 1.1's per-instance power (``scripts/power_groups.py``); clock changes are also held to the clock pin slew and the port registers' spread.
-     - the baseline by group (``scripts/power_groups.py`` on release 1.1's sign-off power run) and ``make clock-report`` at the clock tree of trial 5 (pass); the power and clocks checks of the release 1.2 sign-off run are open
+     - the baseline by group (``scripts/power_groups.py`` on release 1.1's sign-off power run), ``make clock-report`` at the clock tree of trial 5 (pass), and sign-off's power check on the route stage's database of the run of 813a45e (26.41 mW without pads, clock leaves 4.78 mW against 6.43; runs/release_1_2.rst); the clocks check and the power check on a final layout are open
    * - A5
      - Lower repair margins and unguarded downsizing reopen electrical misses that the ECO cannot absorb: routes round the SRAM block run 1.16 to 1.83 times their estimate.
      - serious
      - The 20% margins stay where nets are repaired on estimates. Downsizing ran before the electrical rounds at global route and held pads, clock and delay cells, drivers of SRAM inputs and nets whose pins span over 300 um, but it still took setup from TNS -350 to -785 ns on the estimate, so release 1.2 does not downsize. The ECO's changed cells are to be reported against eco 8's 554.
-     - trial 4's global route repair (downsizing, then 8 pins over their limits after the electrical rounds) and trial 5's (without it); the ECO's detailed route and the electrical check of a release 1.2 sign-off run are open
+     - trial 4's global route repair (downsizing, then 8 pins over their limits after the electrical rounds) and trial 5's (without it); the ECO of the run of 813a45e changed 523 cells against eco 8's 554, its detailed route and the electrical check of a release 1.2 sign-off run are open

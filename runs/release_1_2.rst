@@ -1,7 +1,7 @@
 Release 1.2 run
 ===============
 
-The release run of release 1.2: ``make signoff RELEASE=1.2 THREADS=8`` on a clean clone of commit 813a45e (the flow of commit 2d3e8c4; 813a45e changed only records and documents), with ``build/`` linked to an empty folder, started 2026-12-23 02:38 UTC. Beside it, on the same machine, ``make gds release-checksums RELEASE=1.1 THREADS=8`` rebuilt release 1.1 from an empty folder (runs/release_1_2_recovery.rst, run "release 1.1 rebuild 2"), so both ran with 16 threads on 15 cores until 06:42.
+The release run of release 1.2: ``make signoff RELEASE=1.2 THREADS=8`` on a clean clone of commit 813a45e (the flow of commit 2d3e8c4; 813a45e changed only records and documents), with ``build/`` linked to an empty folder, started 2026-12-23 02:38 UTC. It was stopped at 09:01 in the ECO's detailed route, which like the route stage's could not clear a few shorts at the SRAMs' edges, so there is no GDS and no sign-off of release 1.2. Beside it, on the same machine, ``make gds release-checksums RELEASE=1.1 THREADS=8`` rebuilt release 1.1 from an empty folder (runs/release_1_2_recovery.rst, run "release 1.1 rebuild 2"), so both ran with 16 threads on 15 cores until 06:42.
 
 Build
 -----
@@ -27,7 +27,7 @@ The times are those of the stage databases and reports in ``build/fowey-1.2``:
      - 187
      - 116
    * - ECO (extraction, repair and incremental route)
-     - RUNNING
+     - stopped after 123, in the 61st of at most 64 route iterations, with 3 to 5 violations since the seventh
      - 59
 
 Stage figures (``reports/stages.txt``) equal trial 5's (runs/release_1_2_recovery.rst) at every stage through the global route repair:
@@ -46,7 +46,7 @@ Stage figures (``reports/stages.txt``) equal trial 5's (runs/release_1_2_recover
 Detailed route
 --------------
 
-The detailed route converged as release 1.1's did for its first 15 iterations (44,182 violations after the first, 14 after the fifteenth; release 1.1: 37,720 and 0 after the tenth), then spent 48 iterations, about an hour, on 3 shorts that it never removed, and stopped at its limit of 64 iterations. Its report (``reports/route_drc.rpt``):
+The detailed route converged as release 1.1's did for its first 15 iterations (44,182 violations after the first, 14 after the fifteenth; release 1.1: 37,720, and 0 after the eleventh), then spent its remaining 49 iterations, about an hour, on 3 shorts that it never removed, and stopped at its limit of 64 iterations. Its report (``reports/route_drc.rpt``):
 
 .. code-block:: text
 
@@ -60,6 +60,62 @@ The detailed route converged as release 1.1's did for its first 15 iterations (4
    	srcs: net:VDD net:net31130
    	bbox = (655.9000, 1207.9800) - (656.1000, 1209.7800) on Layer Metal5
 
-Each is an upright signal wire 0.2 um wide crossing a horizontal 1.8 um ``VDD`` strap on Metal5 at an edge of the SRAM block. ``net30505`` runs from the hold cell ``hold30506`` at (1294.6, 727.6) um to ``place25850`` (``sg13g2_buf_1``) at (1273.0, 856.4) um, on the far side of the strap; the other two nets were not traced. Release 1.1 routed clean here. Because the route ended with violations, its antenna rounds did not run (they wait for a clean route), and 112 antenna nets were left to the ECO's detailed route and its antenna rounds.
+Each is an upright signal wire 0.2 um wide crossing a horizontal ``VDD`` strap of the SRAMs' macro grid, 1.8 um tall, that lies on the top edge of an SRAM (slot 0's key and route SRAMs end at y = 852.1 um, slot 2's key SRAM at 1,209.66 um), where Metal2 to Metal4 are closed over the macro. All three nets leave or reach the channel just above that edge:
 
-At the extraction before the ECO, setup is -1.697 ns (TNS -15.1 ns on 38 endpoints) and hold +0.022 ns. The ten worst paths are the packet counter's carry through chained rebuffer cells, as at the global route repair. The ECO took out 167 chained rebuffer cells (release 1.1: 135), found 153 slow drivers (26 buffers enlarged, 98 inserted), and changed 523 cells in all (release 1.1: 554), with 1,559 nets to route again.
+- ``net30505`` runs from the hold cell ``hold30506`` at (1294.6, 727.6) um, below slot 0's key SRAM, to ``place25850`` (``sg13g2_buf_1``) at (1273.0, 856.4) um, above it;
+- ``net25659`` runs from ``place25660`` (``sg13g2_buf_4``) at (1518.6, 860.1) um, above slot 0's route SRAM, to a buffer beside it and to an SRAM pin diode at (1510.7, 1302.0) um, at the foot of slot 3's route SRAM, across slots 1 and 2;
+- ``net31130`` runs from ``load_slew31131`` (``sg13g2_buf_8``) at (927.4, 856.1) um to ``wire31129`` at (827.6, 1215.5) um, just above slot 2's key SRAM, and to a diode at (923.7, 946.7) um.
+
+Release 1.1 routed clean here. Because the route ended with violations, its antenna rounds did not run (they wait for a clean route), and 112 antenna nets were left to the ECO's detailed route and its antenna rounds.
+
+At the extraction before the ECO, setup is -1.697 ns (TNS -15.1 ns on 38 endpoints) and hold +0.022 ns. The ten worst paths are the packet counter's carry through chained rebuffer cells, as at the global route repair. The ECO took out 167 chained rebuffer cells (release 1.1: 135), found 153 slow drivers (26 buffers enlarged, 98 inserted), and changed 523 cells in all (release 1.1: 554), with 1,559 nets to route again. Its detailed route went from 9,918 violations after the first iteration to 4 after the seventh, and then held 3 to 5 up to the sixty-first, shorts on Metal4 and Metal5; as at the route stage its antenna rounds would not have run. With no prospect of a clean route, and too little of the session left for the final stage, the GDS and a sign-off run (about an hour more), the run was stopped at 09:01.
+
+Partial sign-off on the route stage's database
+----------------------------------------------
+
+To measure the targets that do not need a GDS, sign-off ran on the route stage's database (``8_route.odb``, before the ECO) in the same checkout: ``signoff run signoff/fowey.toml -j 6 -D release=-1.2 -D build=fowey-1.2 -D stage=8_route --only size,power,slack`` and ``--only placement`` (2026-12-23 08:55 to 09:00 UTC). These are sign-off's own figures on a database that the ECO would still change (it removes 167 chained rebuffer cells and changes 523 cells in all), not a sign-off of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (sign-off)
+     - Release 1.2, route stage
+     - Target
+   * - ``placed_cells``
+     - 52,951
+     - 45,630
+     - at most 46,000
+   * - ``power_mw`` less ``pad_power_mw``
+     - 40.829 less 12.684, 28.145 mW
+     - 39.095 less 12.684, 26.411 mW
+     - at most 26.7 mW
+   * - ``clock_power_mw``, ``sequential_power_mw``, ``combinational_power_mw``
+     - 8.57, 8.88, 1.77
+     - 6.914, 8.788, 1.779
+     -
+   * - ``cell_area_um2``, utilization
+     - 965,990 um2, 56.4%
+     - 911,409 um2, 54.7%
+     -
+   * - setup, hold (worst of every mode and corner)
+     - +0.061 ns, +0.073 ns
+     - -1.580 ns in func and mbist at slow (25 endpoints, 8.8 ns in all, the packet counter's chained rebuffer cells), +0.047 ns
+     - no negative slack
+
+By group (``python3 scripts/power_groups.py power/instances.tsv --report report.json``), release 1.2's route stage against release 1.1's sign-off: clock leaf buffers 4.780 mW against 6.425, clock delay cells 0.852 against 0.798, clock trunk 0.853 against 0.891, clock gates 0.430 against 0.457, flops 8.788 against 8.875, SRAMs 8.930 against 8.931, ``repair_design`` buffers 0.959 against 0.965, fanout tree buffers 0.001, other logic 0.732 against 0.734; ties and diodes draw nothing in either. The leaves' 1.645 mW is most of the 1.734 mW saved. The ECO's 98 inserted and 26 enlarged drivers and its hold cells would add to the figure, and the 167 chained rebuffer cells it removes take a little away; by how much was not measured.
+
+Rerouting the shorted nets
+--------------------------
+
+On a copy of the route stage's database (``8_route.odb``), by hand with ``openroad`` at 6 threads, 2026-12-23 07:54 to 08:30 UTC: the three nets' wires destroyed inside an incremental global route, then ``detailed_route`` with at most 20 iterations. The new guides of ``net30505`` run along the gcell rows that straddle the SRAM's edges (Metal3 and Metal5 in the row from y = 849.6 to 856.8 um, whose lower 2.5 um lie over the macro, then Metal4 down the corridor between the key and route SRAMs, then Metal3 in the row from 727.2 to 734.4 um across the SRAM's lower edge at 733.32 um). The Metal5 shorts went, but after 20 iterations 2 shorts were left, both of ``net30505`` against ``VSS`` on Metal4 at x = 1,281.0 um between y = 849.9 and 852.1 um, where the SRAM's own supply pins run upright on Metal4 up to its top edge: rerouting the nets alone does not clear them.
+
+A likely cause, not tested: cells sit in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` at 2.2 um above slot 0's key SRAM), so that a pin shares a gcell with the macro's edge and its strap, and the guides there leave the detailed router no open layer to climb out on. Why release 1.1's route, with the same grid and SRAMs, came out clean there was not looked into. A placement blockage of one gcell row (7.2 um) along the SRAMs' top and bottom edges would keep pins out of those rows; it has not been tried.
+
+What was not done
+-----------------
+
+- No GDS of release 1.2 exists, so no full sign-off run, no ``signoff run --release``, no ``--record`` rows for ``fowey-1.2``, no own checks on a final database (clock report, scan shift, xcheck of the netlist, floorplan, MBIST fault, IR, utilization), no ``make atpg`` or ``make atpg-sim`` on its netlist, no hand-off views, no layout picture and no IR maps.
+- The targets are measured only on the route stage's database above: placed cells and power meet theirs there, slack does not until the ECO has removed the rebuffer chains, and none of them is a sign-off figure.
+- The default release stays 1.1.
+- The shorts at the SRAMs' edges are open. The placement blockage along the SRAM edges proposed above is the next step, judged at the detailed route of a trial before another release run.

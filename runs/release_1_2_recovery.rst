@@ -43,7 +43,7 @@ Runs
      - the baseline's and the release run's clock tree databases with placement parasitics, at typical, with the switching activity of the baseline's sign-off power run (the activity of the power-virus window, by pin name); pins that the baseline lacks, new tie and tree cells among them, take the tool's default activity
      - the clock power budget before routing; these are estimates, not sign-off figures
 
-The trials ran the stage scripts by hand with ``openroad`` on copies of databases, not through ``make``, and no run of release 1.2 reached detailed routing. Trial 3 was the release run's own steps on a copy, run ten minutes ahead of it; its figures equal the release run's wherever both reached.
+The trials ran the stage scripts by hand with ``openroad`` on copies of databases, not through ``make``. The release run of commit 813a45e (runs/release_1_2.rst) repeated trial 5's figures through the global route repair and is the only run of release 1.2 that reached detailed routing. Trial 3 was the release run's own steps on a copy, run ten minutes ahead of it; its figures equal the release run's wherever both reached.
 
 Baseline: release 1.1
 ---------------------

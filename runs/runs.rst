@@ -447,3 +447,12 @@ The table has one row for each run that decided something. Timing is setup in mo
      - not run
      - release 1.1's (the same DEF)
      - Release 1.2 recovery (Runs)
+   * - release 1.2 run
+     - clean clone of 813a45e, ``make signoff RELEASE=1.2 THREADS=8``: trial 5's figures through the global route repair; detailed route ended with 3 Metal5 shorts at SRAM edges and 112 antenna nets; the ECO (523 cells changed) held 3 to 5 shorts and was stopped; sign-off's size, power, slack and placement checks on the route stage's database: 45,630 placed cells, 26.41 mW without pads
+     - -1.580 (route, sign-off slack)
+     - -8.80
+     - +0.047
+     - 0
+     - 3 shorts (route)
+     - 54.7%
+     - Release 1.2 run
