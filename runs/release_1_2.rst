@@ -110,7 +110,7 @@ Rerouting the shorted nets
 
 On a copy of the route stage's database (``8_route.odb``), by hand with ``openroad`` at 6 threads, 2026-12-23 07:54 to 08:30 UTC: the three nets' wires destroyed inside an incremental global route, then ``detailed_route`` with at most 20 iterations. The new guides of ``net30505`` run along the gcell rows that straddle the SRAM's edges (Metal3 and Metal5 in the row from y = 849.6 to 856.8 um, whose lower 2.5 um lie over the macro, then Metal4 down the corridor between the key and route SRAMs, then Metal3 in the row from 727.2 to 734.4 um across the SRAM's lower edge at 733.32 um). The Metal5 shorts went, but after 20 iterations 2 shorts were left, both of ``net30505`` against ``VSS`` on Metal4 at x = 1,281.0 um between y = 849.9 and 852.1 um, where the SRAM's own supply pins run upright on Metal4 up to its top edge: rerouting the nets alone does not clear them.
 
-A likely cause, not tested: cells sit in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` at 2.2 um above slot 0's key SRAM), so that a pin shares a gcell with the macro's edge and its strap, and the guides there leave the detailed router no open layer to climb out on. Why release 1.1's route, with the same grid and SRAMs, came out clean there was not looked into. A placement blockage of one gcell row (7.2 um) along the SRAMs' top and bottom edges would keep pins out of those rows; it has not been tried.
+The cause is not known. One guess was that release 1.2 puts more cells in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` sits 2.2 um above slot 0's key SRAM), where a pin shares a gcell with the macro's edge and its straps. A count of placed cells other than fill whose outline starts within 4.7 um above an SRAM's top edge, or ends within 4.7 um below its bottom edge, argues against it: 474 and 506 in release 1.1's route stage database (the A1 rebuild), 293 and 289 in release 1.2's. What the three nets share is that each runs between the channels on either side of an SRAM row, past the edges of the macros. Possible next steps, none tried: move the cells at the shorted nets' pins a gcell away from the edge and route those nets again in the route stage; or keep the global router off the gcell rows that straddle SRAM edges for nets that do not end in them.
 
 What was not done
 -----------------
@@ -118,4 +118,4 @@ What was not done
 - No GDS of release 1.2 exists, so no full sign-off run, no ``signoff run --release``, no ``--record`` rows for ``fowey-1.2``, no own checks on a final database (clock report, scan shift, xcheck of the netlist, floorplan, MBIST fault, IR, utilization), no ``make atpg`` or ``make atpg-sim`` on its netlist, no hand-off views, no layout picture and no IR maps.
 - The targets are measured only on the route stage's database above: placed cells and power meet theirs there, slack does not until the ECO has removed the rebuffer chains, and none of them is a sign-off figure.
 - The default release stays 1.1.
-- The shorts at the SRAMs' edges are open. The placement blockage along the SRAM edges proposed above is the next step, judged at the detailed route of a trial before another release run.
+- The shorts at the SRAMs' edges are open, with their cause. A fix is to be judged at the detailed route of a trial before another release run.
