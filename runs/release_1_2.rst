@@ -110,7 +110,9 @@ Rerouting the shorted nets
 
 On a copy of the route stage's database (``8_route.odb``), by hand with ``openroad`` at 6 threads, 2026-12-23 07:54 to 08:30 UTC: the three nets' wires destroyed inside an incremental global route, then ``detailed_route`` with at most 20 iterations. The new guides of ``net30505`` run along the gcell rows that straddle the SRAM's edges (Metal3 and Metal5 in the row from y = 849.6 to 856.8 um, whose lower 2.5 um lie over the macro, then Metal4 down the corridor between the key and route SRAMs, then Metal3 in the row from 727.2 to 734.4 um across the SRAM's lower edge at 733.32 um). The Metal5 shorts went, but after 20 iterations 2 shorts were left, both of ``net30505`` against ``VSS`` on Metal4 at x = 1,281.0 um between y = 849.9 and 852.1 um, where the SRAM's own supply pins run upright on Metal4 up to its top edge: rerouting the nets alone does not clear them.
 
-The cause is not known. One guess was that release 1.2 puts more cells in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` sits 2.2 um above slot 0's key SRAM), where a pin shares a gcell with the macro's edge and its straps. A count of placed cells other than fill whose outline starts within 4.7 um above an SRAM's top edge, or ends within 4.7 um below its bottom edge, argues against it: 474 and 506 in release 1.1's route stage database (the A1 rebuild), 293 and 289 in release 1.2's. What the three nets share is that each runs between the channels on either side of an SRAM row, past the edges of the macros. Possible next steps, none tried: move the cells at the shorted nets' pins a gcell away from the edge and route those nets again in the route stage; or keep the global router off the gcell rows that straddle SRAM edges for nets that do not end in them.
+Two more trials on the copy, by hand, 2026-12-23 09:03 to 09:24 UTC: moving ``place25850`` one row (7.56 um) further from the SRAM's edge and routing its two nets again left the same 2 shorts, now at x = 1,277.2 um against ``VDD``; Metal4 and Metal5 obstructions over the top 2.6 um of every SRAM, with ``net30505`` routed again, made the wires of other nets already in those strips count as shorts (19 after 4 iterations), and that trial was stopped. An obstruction of that kind would have to be in place before the route stage, which no run has tried. In every trial the global route guides of ``net30505`` were the same, running along the gcell row that straddles the SRAM's top edge.
+
+The cause is not known. One guess was that release 1.2 puts more cells in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` sits 2.2 um above slot 0's key SRAM), where a pin shares a gcell with the macro's edge and its straps. A count of placed cells other than fill whose outline starts within 4.7 um above an SRAM's top edge, or ends within 4.7 um below its bottom edge, argues against it: 474 and 506 in release 1.1's route stage database (the A1 rebuild), 293 and 289 in release 1.2's. What the three nets share is that each runs between the channels on either side of an SRAM row, past the edges of the macros. Possible next steps, none tried in a route stage: obstructions on Metal4 and Metal5 over the top strip of each SRAM placed before global routing, or less global routing capacity in the gcell rows that straddle SRAM edges, so that guides keep off them.
 
 What was not done
 -----------------
