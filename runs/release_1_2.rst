@@ -112,7 +112,27 @@ On a copy of the route stage's database (``8_route.odb``), by hand with ``openro
 
 Two more trials on the copy, by hand, 2026-12-23 09:03 to 09:24 UTC: moving ``place25850`` one row (7.56 um) further from the SRAM's edge and routing its two nets again left the same 2 shorts, now at x = 1,277.2 um against ``VDD``; Metal4 and Metal5 obstructions over the top 2.6 um of every SRAM, with ``net30505`` routed again, made the wires of other nets already in those strips count as shorts (19 after 4 iterations), and that trial was stopped. An obstruction of that kind would have to be in place before the route stage, which no run has tried. In every trial the global route guides of ``net30505`` were the same, running along the gcell row that straddles the SRAM's top edge.
 
-The cause is not known. One guess was that release 1.2 puts more cells in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` sits 2.2 um above slot 0's key SRAM), where a pin shares a gcell with the macro's edge and its straps. A count of placed cells other than fill whose outline starts within 4.7 um above an SRAM's top edge, or ends within 4.7 um below its bottom edge, argues against it: 474 and 506 in release 1.1's route stage database (the A1 rebuild), 293 and 289 in release 1.2's. What the three nets share is that each runs between the channels on either side of an SRAM row, past the edges of the macros. Possible next steps, none tried in a route stage: obstructions on Metal4 and Metal5 over the top strip of each SRAM placed before global routing, or less global routing capacity in the gcell rows that straddle SRAM edges, so that guides keep off them.
+At the time of these trials the cause was not known (it is given under "Release run 2" below). One guess was that release 1.2 puts more cells in the 4.7 um between an SRAM's top edge and the next gcell row (``place25850`` sits 2.2 um above slot 0's key SRAM), where a pin shares a gcell with the macro's edge and its straps. A count of placed cells other than fill whose outline starts within 4.7 um above an SRAM's top edge, or ends within 4.7 um below its bottom edge, argues against it: 474 and 506 in release 1.1's route stage database (the A1 rebuild), 293 and 289 in release 1.2's. What the three nets share is that each runs between the channels on either side of an SRAM row, past the edges of the macros. Possible next steps, none tried in a route stage: obstructions on Metal4 and Metal5 over the top strip of each SRAM placed before global routing, or less global routing capacity in the gcell rows that straddle SRAM edges, so that guides keep off them.
+
+Release run 2: Metal5 closed at the SRAM edges
+----------------------------------------------
+
+**Cause.** The wires of the three shorted nets in ``8_route.odb`` of the first run (read with OpenROAD's ``odb`` in Python, 2026-12-23 10:40 to 11:00 UTC) show the path. ``net30505`` climbs Metal4 in the corridor between the key and route SRAMs (x = 1,416.0 um) to y = 849.76 um, runs west on Metal5 at y = 849.56 to 849.76 um, which is over slot 0's key SRAM and below its outermost macro-grid stripe (``VDD``, y = 850.42 to 852.22 um, across the SRAM's top edge at 852.1 um), and at x = 1,257.8 um turns up across that stripe on Metal5 to reach its load above the edge. ``net25659`` runs the same way on Metal5 at y = 849.14 to 849.34 um over slot 0's route SRAM. Over an SRAM, Metal4 holds only the macro's own supply pins and obstructions, so a Metal5 track between the two outermost stripes can be left only along Metal5 to the SRAM's side; the global router's gcell row from y = 849.6 to 856.8 um straddles the edge and offers that track to nets that turn into the rows above. The detailed router then has no legal way out and crosses the stripe. Release 1.1 had the same tracks open and routed clean; why none of its nets was caught so was not studied.
+
+**Fix** (commit e8b6385, ``flow/release_1.2/route.tcl``, global step). Before the global route, Metal5 is closed over each SRAM between its edge and its outermost stripe and between the two outermost stripes, at both edges: 36 routing obstructions, each as wide as the SRAM (for slot 0, y = 733.32 to 736.42, 738.22 to 742.42 and 846.22 to 850.42 um). Both routers and the ECO's route read them from the database. The kit's layer map has no blockage layer, so the GDS gets no shape from them: a DEF holding only such an obstruction, read with the flow's technology and map as ``flow/gds.py`` reads the final DEF, gave no shape on any layer but the outline (2026-12-23, by hand with ``$PYTHON_EXE``).
+
+**Run.** ``make signoff RELEASE=1.2 THREADS=8`` on a clean clone of e8b6385, started 2026-12-23 12:18 UTC, with ``build/`` linked to a copy of the first run's build folder: the stages through the clock tree, whose inputs are unchanged by content, were taken from it by their hash stamps, and the run began at the global route. Stage figures:
+
+.. code-block:: text
+
+   grt_initial setup WNS  -3.757 TNS  -479.059 (967) hold WNS  -0.268 TNS    -8.774 (103) cells 44052
+   grt        setup WNS  -7.011 TNS  -209.397 (449) hold WNS  -0.317 TNS    -0.648 (8) cells 45387 overflow 0 antennas 0
+   grt_electrical setup WNS  -2.161 TNS   -67.278 (258) hold WNS  -0.868 TNS   -21.948 (39) cells 45576 violations 9
+   grt_repair setup WNS  -1.612 TNS   -31.189 (144) hold WNS  -0.048 TNS    -0.118 (4) cells 45763 antennas 21 electrical 9
+
+The first global route is the first run's to the micrometre (5,344,329 um of wire, overflow 0 after 15 extra iterations), so the closed tracks cost it no capacity that it used; the repair's incremental routes then differ. The global route repair ends with setup -1.612 ns (first run -1.789), hold -0.048 ns on 4 endpoints (first run +0.023) and 45,763 cells (first run 45,630), both left to the ECO, which repairs hold and takes out the chained rebuffer cells. The detailed route (8 threads) went from 46,053 violations after its first iteration to 28 after the 16th, 5 after the 21st (3 shorts on Metal5, 1 on Metal4, 1 on Metal1) and **0 after the 23rd**, in 2 h 24 min (first run: 3 shorts left after 64 iterations). 124 antenna nets were then left, and the stage's antenna rounds, which wait for a clean route, began.
+
+A second clone (a commit beside e8b6385 on a local branch, not on main) added global route adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (in place of 0.25, 0.15, 0.1 and 0.1) to shorten the detailed route, as the tool notes on this kit suggest. Its global route was still removing overflow at its 32nd extra iteration after 30 minutes (the run above needed 15 in about 3 minutes), and it was stopped at 12:47 UTC; the adjustments are not used.
 
 What was not done
 -----------------
@@ -120,4 +140,4 @@ What was not done
 - No GDS of release 1.2 exists, so no full sign-off run, no ``signoff run --release``, no ``--record`` rows for ``fowey-1.2``, no own checks on a final database (clock report, scan shift, xcheck of the netlist, floorplan, MBIST fault, IR, utilization), no ``make atpg`` or ``make atpg-sim`` on its netlist, no hand-off views, no layout picture and no IR maps.
 - The targets are measured only on the route stage's database above: placed cells and power meet theirs there, slack does not until the ECO has removed the rebuffer chains, and none of them is a sign-off figure.
 - The default release stays 1.1.
-- The shorts at the SRAMs' edges are open, with their cause. A fix is to be judged at the detailed route of a trial before another release run.
+- The shorts at the SRAMs' edges are fixed at the detailed route of release run 2 (0 violations). Its antenna rounds, ECO, GDS and sign-off had not ended when this record was written; the figures above are the whole of what it has shown.
