@@ -197,7 +197,7 @@ The plan for release 1.2, a base-layer revision that removes cells and power tha
      - Slack targets set at release 1.1's figures sit inside the flow's own error, so a revision closed where the scripts aim can miss them by chance, and chasing them adds hold buffers.
      - serious
      - The flow's margins stay as released (0.05 ns); sign-off needs no negative slack in any mode or corner, and 1.1's +0.061 / +0.073 ns are reported beside the revision's, with the path of a smaller figure.
-     - the ECO report and the slack check of the release 1.2 sign-off run: open; the run of 813a45e reached the ECO (523 cells changed against eco 8's 554) but was stopped in its detailed route on shorts at the SRAM edges (runs/release_1_2.rst; release run 2 of e8b6385 routed clean, its ECO not ended when recorded)
+     - the ECO report and the slack check of the release 1.2 sign-off run: open; the run of 813a45e reached the ECO (523 cells changed against eco 8's 554) but was stopped in its detailed route on shorts at the SRAM edges (runs/release_1_2.rst; release run 2 of e8b6385 ended its route stage clean, and its ECO, which changed 769 cells, was routing when recorded)
    * - A4
      - The power target had no budget, and clock trims were judged on skew and insertion only, though leaf buffers were sized up to meet the 150 ps clock pin slew at typical.
      - serious

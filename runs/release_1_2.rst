@@ -130,7 +130,14 @@ Release run 2: Metal5 closed at the SRAM edges
    grt_electrical setup WNS  -2.161 TNS   -67.278 (258) hold WNS  -0.868 TNS   -21.948 (39) cells 45576 violations 9
    grt_repair setup WNS  -1.612 TNS   -31.189 (144) hold WNS  -0.048 TNS    -0.118 (4) cells 45763 antennas 21 electrical 9
 
-The first global route is the first run's to the micrometre (5,344,329 um of wire, overflow 0 after 15 extra iterations), so the closed tracks cost it no capacity that it used; the repair's incremental routes then differ. The global route repair ends with setup -1.612 ns (first run -1.789), hold -0.048 ns on 4 endpoints (first run +0.023) and 45,763 cells (first run 45,630), both left to the ECO, which repairs hold and takes out the chained rebuffer cells. The detailed route (8 threads) went from 46,053 violations after its first iteration to 28 after the 16th, 5 after the 21st (3 shorts on Metal5, 1 on Metal4, 1 on Metal1) and **0 after the 23rd**, in 2 h 24 min (first run: 3 shorts left after 64 iterations). 124 antenna nets were then left, and the stage's antenna rounds, which wait for a clean route, began.
+The first global route is the first run's to the micrometre (5,344,329 um of wire, overflow 0 after 15 extra iterations), so the closed tracks cost it no capacity that it used; the repair's incremental routes then differ. The global route repair ends with setup -1.612 ns (first run -1.789), hold -0.048 ns on 4 endpoints (first run +0.023) and 45,763 cells (first run 45,630), both left to the ECO, which repairs hold and takes out the chained rebuffer cells. The detailed route (8 threads) went from 46,053 violations after its first iteration to 28 after the 16th, 5 after the 21st (3 shorts on Metal5, 1 on Metal4, 1 on Metal1) and **0 after the 23rd**, in 2 h 24 min (first run: 3 shorts left after 64 iterations). 124 antenna nets were then left, and the stage's antenna rounds, which wait for a clean route, began. The first round put 274 diodes on those 124 nets; its route went from 6,188 violations to 0 in 9 iterations and 1 h 18 min, its guides and stubborn tiles iterations taking 7 to 21 minutes each with about one thread busy (the CPU time equals the elapsed time), since the few violations left lay together. The second round put 12 diodes on the 7 nets left; its route went from 371 violations to 0 in 6 iterations and 7 minutes, and no antenna violation was left. The stage ended at 16:56 UTC:
+
+.. code-block:: text
+
+   route      setup WNS  -1.492 TNS    -3.150 (4) hold WNS  -0.128 TNS    -1.636 (49) cells 179665 violations 0 antennas 0
+   eco_input  setup WNS  -1.503 TNS   -13.467 (30) hold WNS  -0.012 TNS    -0.045 (5) cells 46049
+
+The route stage thus ends with 0 router violations and 0 antenna violations, its first clean route of release 1.2 (3 h 53 min for the stage, against 116 minutes for release 1.1's baseline build: 2 h 24 min for the first route, the rest in the two antenna rounds). Before the ECO the core holds 46,049 cells other than fill, 49 over the target of 46,000, of which 286 are this run's antenna diodes; the ECO removes the counter's chained rebuffer cells. The ECO (``flow/eco.tcl``, release 1.1's) removed 165 chained rebuffer cells (20 nets merged), found 152 slow drivers (23 buffers enlarged, 99 inserted), inserted 26 hold buffers, and changed 769 cells in all (eco 8: 554), with 1,622 nets to route again; its detailed route was running when this record was written.
 
 A second clone (a commit beside e8b6385 on a local branch, not on main) added global route adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (in place of 0.25, 0.15, 0.1 and 0.1) to shorten the detailed route, as the tool notes on this kit suggest. Its global route was still removing overflow at its 32nd extra iteration after 30 minutes (the run above needed 15 in about 3 minutes), and it was stopped at 12:47 UTC; the adjustments are not used.
 
@@ -140,4 +147,4 @@ What was not done
 - No GDS of release 1.2 exists, so no full sign-off run, no ``signoff run --release``, no ``--record`` rows for ``fowey-1.2``, no own checks on a final database (clock report, scan shift, xcheck of the netlist, floorplan, MBIST fault, IR, utilization), no ``make atpg`` or ``make atpg-sim`` on its netlist, no hand-off views, no layout picture and no IR maps.
 - The targets are measured only on the route stage's database above: placed cells and power meet theirs there, slack does not until the ECO has removed the rebuffer chains, and none of them is a sign-off figure.
 - The default release stays 1.1.
-- The shorts at the SRAMs' edges are fixed at the detailed route of release run 2 (0 violations). Its antenna rounds, ECO, GDS and sign-off had not ended when this record was written; the figures above are the whole of what it has shown.
+- The shorts at the SRAMs' edges are fixed: release run 2's route stage ended with 0 router and 0 antenna violations. Its ECO, GDS and sign-off had not ended when this record was written; the figures above are the whole of what it has shown. With 46,049 cells before its ECO, the placed-cell target of 46,000 is not yet shown to be met.

@@ -457,11 +457,11 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 54.7%
      - Release 1.2 run
    * - release 1.2 run 2
-     - clean clone of e8b6385 (Metal5 closed at the SRAM edges before the global route), ``make signoff RELEASE=1.2 THREADS=8``, stages through the clock tree taken from the first run's build by hash: detailed route clean after 23 iterations (2 h 24 min), 124 antenna nets to its rounds; antenna rounds, ECO, GDS and sign-off not ended when recorded
-     - -1.612 (global route repair)
-     - -31.19
-     - -0.048
+     - clean clone of e8b6385 (Metal5 closed at the SRAM edges before the global route), ``make signoff RELEASE=1.2 THREADS=8``, stages through the clock tree taken from the first run's build by hash: route stage clean (first route clean after 23 iterations, two antenna rounds with 286 diodes, 0 violations and 0 antennas, 3 h 53 min); the ECO changed 769 cells and was routing when recorded; GDS and sign-off not reached
+     - -1.492 (route stage)
+     - -3.15
+     - -0.128
      - 0
-     - 0 (route, before antenna rounds)
+     - 0 (route stage)
      - not measured
      - Release 1.2 run (Release run 2)
