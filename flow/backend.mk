@@ -57,10 +57,21 @@ $(FOWEY_BUILD)/9_eco_input_slow.spef: $(FOWEY_BUILD)/hash/eco.sha
 $(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/9_eco_input_slow.spef
 	$(FOWEY_ENV) ECO_STEP=repair $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log $(call fowey_script,eco)
 
-eco: $(FOWEY_BUILD)/9_eco.odb
+# A release with its own second round (flow/release_RELEASE/eco2.tcl) repairs once more on the extraction of the
+# first round's routed database, and its final stage reads that round's database.
+FOWEY_ECO2 := $(wildcard flow/release_$(RELEASE)/eco2.tcl)
+FOWEY_ECO_DB := $(if $(FOWEY_ECO2),9_eco2.odb,9_eco.odb)
+
+$(FOWEY_BUILD)/hash/eco2.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) $(FOWEY_ECO2) $(FOWEY_SDC) FORCE
+	$(fowey_stamp)
+
+$(FOWEY_BUILD)/9_eco2.odb: $(FOWEY_BUILD)/hash/eco2.sha
+	$(FOWEY_ENV) $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco2.log $(FOWEY_ECO2)
+
+eco: $(FOWEY_BUILD)/$(FOWEY_ECO_DB)
 
 # FINAL DATABASE, DEF AND NETLIST
-$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) $(call fowey_script,finish) $(FOWEY_SDC) FORCE
+$(FOWEY_BUILD)/hash/final.sha: $(FOWEY_BUILD)/$(FOWEY_ECO_DB) $(FOWEY_BACKEND_TCL) $(call fowey_script,finish) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)
 
 $(FOWEY_BUILD)/final.odb: $(FOWEY_BUILD)/hash/final.sha
