@@ -187,7 +187,7 @@ The plan for release 1.2, a base-layer revision that removes cells and power tha
      - A settings switch inside release 1.1's flow scripts (tie fanout in the floorplan, repair margins, buffering at global route, clock balancing) changes 1.1's build with nothing to show it, and once the default moves nothing rebuilds 1.1.
      - serious
      - Every file that release 1.1's stages read stays byte-identical; release 1.2's steps live in ``flow/release_1.2/``, chosen by ``RELEASE``, which every stage's hash stamp names.
-     - ``make gds release-checksums RELEASE=1.1 THREADS=8`` from an empty build folder on a clean clone of commit 813a45e with the default set to 1.2 (the Makefile line that the default switch changes), against the checksums of release 1.1's own build (``runs/release_1_1.sha256``): final.v, final.def and final.gds equal, every stage figure equal to the baseline build's (runs/release_1_2_recovery.rst, run "release 1.1 rebuild 2"); pass
+     - ``make gds release-checksums RELEASE=1.1 THREADS=8`` from an empty build folder on a clean clone of commit 813a45e with the default set to 1.2 (the Makefile line that the default switch changes), against the checksums of release 1.1's own build (``runs/release_1_1.sha256``): final.v, final.def and final.gds equal, every stage figure equal to the baseline build's (runs/release_1_2_recovery.rst, run "release 1.1 rebuild 2"); pass. Repeated on a clean clone of c5d1f27 with the default set to 1.2 in a local commit (2026-12-23 18:27 to 23:02 UTC): the three files equal again (runs/release_1_2.rst); the switch itself has not landed
    * - A2
      - With ``make signoff`` kept on 1.1, a variant run of the revision still points the own checks at ``build/fowey/final.*``, and ``make atpg`` overwrites 1.1's patterns.
      - serious
@@ -197,7 +197,7 @@ The plan for release 1.2, a base-layer revision that removes cells and power tha
      - Slack targets set at release 1.1's figures sit inside the flow's own error, so a revision closed where the scripts aim can miss them by chance, and chasing them adds hold buffers.
      - serious
      - The flow's margins stay as released (0.05 ns); sign-off needs no negative slack in any mode or corner, and 1.1's +0.061 / +0.073 ns are reported beside the revision's, with the path of a smaller figure.
-     - the ECO report and the slack check of the release 1.2 sign-off run: open; the run of 813a45e reached the ECO (523 cells changed against eco 8's 554) but was stopped in its detailed route on shorts at the SRAM edges (runs/release_1_2.rst; release run 2 of e8b6385 ended its route stage clean, and its ECO, which changed 769 cells, was routing when recorded)
+     - the ECO report and the slack check of the release 1.2 sign-off run: open; the run of 813a45e reached the ECO (523 cells changed against eco 8's 554) but was stopped in its detailed route on shorts at the SRAM edges (runs/release_1_2.rst); release run 2's first ECO round changed 769 cells and left -1.339 ns, its second round (``flow/release_1.2/eco2.tcl``) 84 cells, and sign-off on its final database reads -0.1715 ns on the packet counter's carry against release 1.1's +0.061 ns, and +0.079 ns of hold against +0.073 ns: open
    * - A4
      - The power target had no budget, and clock trims were judged on skew and insertion only, though leaf buffers were sized up to meet the 150 ps clock pin slew at typical.
      - serious
@@ -207,4 +207,4 @@ The plan for release 1.2, a base-layer revision that removes cells and power tha
      - Lower repair margins and unguarded downsizing reopen electrical misses that the ECO cannot absorb: routes round the SRAM block run 1.16 to 1.83 times their estimate.
      - serious
      - The 20% margins stay where nets are repaired on estimates. Downsizing ran before the electrical rounds at global route and held pads, clock and delay cells, drivers of SRAM inputs and nets whose pins span over 300 um, but it still took setup from TNS -350 to -785 ns on the estimate, so release 1.2 does not downsize. The ECO's changed cells are to be reported against eco 8's 554.
-     - trial 4's global route repair (downsizing, then 8 pins over their limits after the electrical rounds) and trial 5's (without it); the ECO of the run of 813a45e changed 523 cells against eco 8's 554, its detailed route and the electrical check of a release 1.2 sign-off run are open
+     - trial 4's global route repair (downsizing, then 8 pins over their limits after the electrical rounds) and trial 5's (without it); the ECO of the run of 813a45e changed 523 cells against eco 8's 554; release run 2's first round changed 769 and its second 84, and sign-off's electrical check on its final database passed (28 of 28 items, runs/release_1_2.rst)

@@ -141,10 +141,93 @@ The route stage thus ends with 0 router violations and 0 antenna violations, its
 
 A second clone (a commit beside e8b6385 on a local branch, not on main) added global route adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (in place of 0.25, 0.15, 0.1 and 0.1) to shorten the detailed route, as the tool notes on this kit suggest. Its global route was still removing overflow at its 32nd extra iteration after 30 minutes (the run above needed 15 in about 3 minutes), and it was stopped at 12:47 UTC; the adjustments are not used.
 
+Release run 2: the ECO and its second round
+-------------------------------------------
+
+**First round.** The run's ECO (``flow/eco.tcl``, release 1.1's) was stopped by the end of a session at its sixth route iteration and resumed from the route stage's database the next day (``make signoff RELEASE=1.2 THREADS=8`` in the same clone, at c5d1f27, 2026-12-23 18:20 UTC; the route stage was taken from its hash stamp). Its repair is the one recorded above (769 cells changed). Its detailed route went from 10,730 violations after the first iteration to 71 after the fifth, 1 (a Metal1 short) after the eighth and 0 after the seventeenth, its stubborn tiles iterations taking 18 to 23 minutes each. Its antenna round put 20 diodes on 17 nets; that route went from 581 violations to 2 and held 2 to 8 until its limit of 64 iterations, so the round ended at 22:14 UTC (3 h 54 min after it resumed) with two Metal4 shorts of one net against an SRAM's ``VDD`` pin (``reports/eco_drc.rpt``):
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:VDD net:fanout_tree_659_out
+   	bbox = (1521.0200, 843.6350) - (1521.2200, 852.1000) on Layer Metal4
+
+   eco        setup WNS  -1.339 TNS   -16.011 (47) hold WNS   0.038 TNS     0.000 (0) cells 179470 violations 2 antennas 0 changed 769
+
+**Cause of the setup miss.** Setup after the first round is worse than before it on a new set of paths: an SPI address register to ``spi_read_data``, a crossing from ``spi_sclk`` to ``core_clk`` under its 7.14 ns maximum delay, at -1.349 ns on a trial copy of the same round (below). On that path ``fanout32357``, a ``sg13g2_buf_1`` that the round's ``repair_design`` inserted, drives 0.417 pF with a slew of 2.61 ns (2.136 ns of delay), and ``fanout32368`` another 0.309 pF. Both split nets of the register read logic whose loads lie across the SRAM block (y = 712 to 1,268 um) and that had gone over the fanout limit of 8 because the route stage's antenna rounds put diodes on them (``place23565`` drove 14 pins, 7 of them ``ANTENNA_389`` to ``ANTENNA_395``). The buffers were sized on the placement estimate of their new nets, which the routes round the SRAM block exceed, as finding A5 warned. The ECO's slow-driver rule ran before ``repair_design`` and so never saw them. The packet counter's carry still missed by up to 0.33 ns, through a rebuffer cell driven by a placement buffer (``place22523``, ``rebuffer31492``, ``place22518``, all ``sg13g2_buf_16``, 0.75 ns in series), which the first round's rule (rebuffer cells driven by rebuffer cells) does not remove.
+
+**Fix** (``flow/release_1.2/eco2.tcl``, commit f35ac30, a second round for release 1.2 only; release 1.2's final stage reads its database through ``flow/release_1.2/finish.tcl``). On the first round's extraction it:
+
+- removes each rebuffer cell on a path that misses setup at slow and is driven by another buffer, where the merged net keeps at most 8 loads, before the incremental route begins;
+- makes each signal net named in the first round's routing violation report afresh inside the incremental route, so that both routers route it again from its pins;
+- applies the first round's slow-driver rule to the routed wires, enlarging a driving buffer of strength 1 or 2 to ``sg13g2_buf_4`` and one of strength 4 to ``sg13g2_buf_8``;
+- then runs ``repair_design`` with the 20% margins, setup repair by sizing, buffering and cloning, and hold repair, and routes only what changed, as the first round does.
+
+Trials on a copy of the first round's database from a run capped at five route iterations (2026-12-23 19:45 to 21:15 UTC, by hand with ``ROUTE_ITERATIONS=5`` and then ``ROUTE_ITERATIONS=1``; the route of that copy still had 71 violations) gave, before routing: -0.179 ns with sizing and cloning only, -0.070 ns with buffering as well, and +0.054 ns with the rebuffer cells in series removed too.
+
+**Second round in the run.** ``make signoff RELEASE=1.2 THREADS=8`` in the same clone at 3be72a7 (a local commit with the files of f35ac30 and, beneath it, the one-line Makefile change that sets the default to 1.2; no stage reads the default), started 2026-12-23 22:17 UTC, took the route stage and the first round from their hash stamps and began at the second round:
+
+.. code-block:: text
+
+   eco2_input setup WNS  -1.339 TNS   -16.011 (47) hold WNS   0.038 TNS     0.000 (0) cells 46071
+   eco2_repair setup WNS   0.056 TNS     0.000 (0) hold WNS   0.050 TNS     0.000 (0) cells 46091
+
+It removed 3 rebuffer cells in series (``rebuffer31473``, ``rebuffer31492``, ``rebuffer32117``), routed ``fanout_tree_659_out`` afresh, found 47 slow drivers (10 buffers enlarged, 7 buffers inserted), and changed 84 cells in all, with 666 nets to route again. (``eco2_repair`` reads the placement estimate on the changed nets.)
+
+Its route went from 3,279 violations after the first iteration to 13 after the fourth, 2 Metal3 shorts after the fifth and sixth, and 0 after the seventh (a stubborn tiles iteration), and its antenna check found no violation, so no diode was added. The round and the final stage report, on their own extractions:
+
+.. code-block:: text
+
+   eco2       setup WNS  -0.369 TNS    -5.798 (25) hold WNS   0.051 TNS     0.000 (0) cells 179478 violations 0 antennas 0 changed 84
+   final      setup WNS  -0.118 TNS    -0.761 (13) hold WNS  -0.001 TNS    -0.001 (1) cells 179478
+
+The GDS was then built, and the sign-off run began (``make signoff``'s ``signoff run signoff/fowey.toml -j 8 -D release=-1.2 -D build=fowey-1.2 --record``).
+
+Sign-off of release run 2
+-------------------------
+
+When this record was written, every sign-off check but ``drc`` had ended, and all of them but ``slack`` passed: lock, design, size, structure, placement, bench, antenna, coverage, crossings, equiv, grid, parasitics, electrical, corners, macros, clocks, exceptions, constrained, sdc, gatesim, power, routing, ir, rtl, mutants and lvs (24 of 24 items, 2,251 s). ``slack`` failed 2 of its 57 items:
+
+.. code-block:: text
+
+   FAIL  slack        55 of 57 items passed, 328 s
+           fail setup/func/slow_1p08V_125C: -0.1715 ns (at least 0), u_core.u_registers.packet_count[0]$_DFF_PN0_/Q to u_core.u_registers.packet_count[21]$_DFF_PN0_/D; 13 of 18978 endpoints miss, by 1.373 ns in all
+           fail setup/mbist/slow_1p08V_125C: -0.1715 ns (at least 0), u_core.u_registers.packet_count[0]$_DFF_PN0_/Q to u_core.u_registers.packet_count[21]$_DFF_PN0_/D; 13 of 18978 endpoints miss, by 1.373 ns in all
+
+So release run 2 gives **no SIGNOFF PASS**, whatever ``drc`` reports. The miss is the packet counter's 24-bit carry, the same path that the global route repair left at -1.6 ns: its gates are at their largest size (``sg13g2_nand2_2`` and ``sg13g2_nor2_2``), and its launch register's clock arrives about 0.19 ns after the capture register's, through a leaf delay buffer at the end of a long wire (``clock_delay_443``, 0.339 ns, against ``clock_delay_441``, 0.150 ns, both under ``clock_leaf_912``). The worst hold figure of every mode and corner is +0.079 ns (sign-off's timing reports).
+
+Figures of this run's final database, from the sign-off power run's per-instance file (``python3 scripts/power_groups.py build/signoff/fowey-1.2/power/instances.tsv``), against release 1.1's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (sign-off)
+     - Release 1.2, release run 2 (final database)
+     - Target
+   * - core cells other than fill, pads and SRAMs
+     - 52,951 (``placed_cells``)
+     - 46,091 (the power file's instances; ``placed_cells`` not yet read from the report)
+     - at most 46,000: **missed by 91**
+   * - power in the virus window without pads
+     - 28.145 mW
+     - 26.459 mW (39.143 less 12.684 in the pads)
+     - at most 26.7 mW: met
+   * - by group
+     - clock leaves 6.43, flops 8.88, SRAMs 8.93, clock trunk, delay cells and gates 2.15, repair buffers and other logic 1.70
+     - clock leaves 4.773, flops 8.781, SRAMs 8.929, clock trunk 0.881, delay cells 0.855, gates 0.429, ``repair_design`` buffers 0.966, other logic 0.746, hold cells 0.061, scan cells 0.030, setup buffers 0.006
+     -
+   * - setup, hold
+     - +0.061 ns, +0.073 ns
+     - -0.1715 ns (func and mbist, slow), +0.079 ns
+     - no negative slack: **missed**
+
+The cells: 46,091 against 46,000. Release run 2's route stage ended with 46,049 cells, of which 286 are the diodes of its antenna rounds, which release 1.2 adds after the detailed route; the ECO's two rounds then added 42 more net of their removals. The first release run, whose route stage never reached its antenna rounds, held 45,630 at the same point. The target is counted as missed after these attempts: the shared ties, the fanout trees (three attempts, runs/release_1_2_recovery.rst) and diodes only where the wire is long.
+
 What was not done
 -----------------
 
-- No GDS of release 1.2 exists, so no full sign-off run, no ``signoff run --release``, no ``--record`` rows for ``fowey-1.2``, no own checks on a final database (clock report, scan shift, xcheck of the netlist, floorplan, MBIST fault, IR, utilization), no ``make atpg`` or ``make atpg-sim`` on its netlist, no hand-off views, no layout picture and no IR maps.
-- The targets are measured only on the route stage's database above: placed cells and power meet theirs there, slack does not until the ECO has removed the rebuffer chains, and none of them is a sign-off figure.
-- The default release stays 1.1.
-- The shorts at the SRAMs' edges are fixed: release run 2's route stage ended with 0 router and 0 antenna violations. Its ECO, GDS and sign-off had not ended when this record was written; the figures above are the whole of what it has shown. With 46,049 cells before its ECO, the placed-cell target of 46,000 is not yet shown to be met.
+- Release 1.2 is not signed off: release run 2's sign-off fails ``slack`` by -0.1715 ns of setup on the packet counter's carry, so no ``--record`` rows for ``fowey-1.2`` are kept, and no ``signoff run --release`` was made.
+- Release run 2's sign-off and own checks (clock report, scan shift, xcheck of the netlist, floorplan, MBIST fault, IR report, utilization) and its test program (``make atpg``, ``make atpg-sim``) were still running when this record was written; their results are not recorded here. No hand-off views, layout picture or IR maps of release 1.2 are committed.
+- The placed-cell target (46,091 against 46,000) and the slack target are missed; the power target is met on the final database (26.459 mW).
+- The default release stays 1.1. A rebuild of release 1.1 from an empty build folder, on a clean clone of c5d1f27 with the default set to 1.2 in a local commit (``make gds release-checksums RELEASE=1.1 THREADS=8``, 2026-12-23 18:27 to 23:02 UTC, beside the release run), gave final.v, final.def and final.gds equal to ``runs/release_1_1.sha256`` (``release-checksums PASS``); the switch itself did not land.

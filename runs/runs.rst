@@ -465,3 +465,12 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (route stage)
      - not measured
      - Release 1.2 run (Release run 2)
+   * - release 1.2 run 2, ECO rounds
+     - the same clone: release 1.1's ECO resumed from the route stage (769 cells changed, its route held 2 Metal4 shorts of one net at its limit), then release 1.2's second round (commit f35ac30: 3 rebuffer cells in series removed, the shorted net routed afresh, 84 cells changed, route clean, no antenna); GDS built; sign-off: every check but ``drc`` ended, all passed but ``slack`` (setup -0.1715 ns at slow in func and mbist on the packet counter's carry, 13 endpoints); 46,091 core cells, 26.459 mW without pads
+     - -0.1715 (sign-off)
+     - -1.37
+     - +0.079 (sign-off)
+     - 0
+     - 0 (route); sign-off ``drc`` not ended when recorded
+     - not read
+     - Release 1.2 run (Release run 2: the ECO and its second round)
