@@ -186,6 +186,12 @@ The GDS was then built, and the sign-off run began (``make signoff``'s ``signoff
 Sign-off of release run 2
 -------------------------
 
+.. image:: layout_1_2_run2.png
+   :width: 320
+   :alt: Release run 2's final GDS of release 1.2 (Metal1 to Metal5), not signed off
+
+The picture is ``make layout-picture RELEASE=1.2`` of the run's final GDS (2026-12-24 00:12 UTC); the layout is not signed off.
+
 When this record was written, every sign-off check but ``drc`` had ended, and all of them but ``slack`` passed: lock, design, size, structure, placement, bench, antenna, coverage, crossings, equiv, grid, parasitics, electrical, corners, macros, clocks, exceptions, constrained, sdc, gatesim, power, routing, ir, rtl, mutants and lvs (24 of 24 items, 2,251 s). ``slack`` failed 2 of its 57 items:
 
 .. code-block:: text
