@@ -18,11 +18,13 @@ set_input_delay -clock core_clk -max 11.0 [get_ports {test_mode scan_en}]
 set_input_delay -clock core_clk -min 2.0 [get_ports {test_mode scan_en}]
 
 # LINKS
-# Board budgets count from the clock edge at its pad.
+# Board budgets count from the clock edge at its pad. A link output feeds a
+# Fowey neighbour's link input, which needs 2 ns of hold after the edge, so
+# the output may change no sooner than 2 ns after it.
 set_input_delay -clock link_clk -max 11.0 [get_ports link*_rx_*]
 set_input_delay -clock link_clk -min 2.0 [get_ports link*_rx_*]
 set_output_delay -clock link_clk -max 11.0 [get_ports link*_tx_*]
-set_output_delay -clock link_clk -min 0.0 [get_ports link*_tx_*]
+set_output_delay -clock link_clk -min -2.0 [get_ports link*_tx_*]
 
 # LOCAL PORT
 set_input_delay -clock link_clk -max 10.0 [get_ports local_rx_*]

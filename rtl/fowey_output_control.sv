@@ -64,6 +64,7 @@ module fowey_output_control (
     logic [6:0]       past_total;             // timer at or past wait1 + wait2 in this cycle
 
     // COPIES
+    logic [6:0]  divertible;                  // copies that leave marked 00 on a link
     logic [6:0]  normal_write;
     logic [6:0]  normal_drop;
     logic [5:0]  divert_move;
@@ -185,11 +186,15 @@ module fowey_output_control (
     end
 
     // COPIES
-    // A copy marked 00 for a link diverts; the diverted copy is written in a
-    // later cycle, and only once no normal copy waits for its link.
+    // A copy marked 00 for a link diverts whenever its output's timer is at
+    // or past wait1, and only the next link's timer can drop it; copies for
+    // the local port and copies already marked drop at wait1 + wait2. The
+    // diverted copy is written in a later cycle, and only once no normal copy
+    // waits for its link.
+    assign divertible = {1'b0, {6{mark != 2'b01}}};
     assign normal_write = pending & ~out_full;
-    assign normal_drop = pending & out_full & past_total;
-    assign divert_move = pending[5:0] & out_full[5:0] & ~past_total[5:0] & past_wait1[5:0] & {6{mark != 2'b01}};
+    assign normal_drop = pending & out_full & past_total & ~divertible;
+    assign divert_move = pending[5:0] & out_full[5:0] & past_wait1[5:0] & divertible[5:0];
     assign divert_write = diverted & ~pending[5:0] & ~out_full[5:0];
     assign divert_drop = diverted & out_full[5:0] & past_total[5:0];
     assign copy_drop = normal_drop | {1'b0, divert_drop};
