@@ -779,6 +779,80 @@ def framing():
     return script
 
 
+# DEAD LINK
+# Link 2 stays full long past wait1 + wait2. A copy for it is still diverted to link 3, however long link 2 has been
+# full, and is dropped only once link 3 has been full for wait1 + wait2 as well. A partner that holds takes four
+# packets and the output FIFO four more, so ten packets fill a link and the last two leave by the detour.
+def dead_link():
+    generator = random.Random(14)
+    script = start("dead_link", wait=100 | (100 << 16))
+    dead = 2
+    detour = (dead + 1) % rt.LINKS
+    arrival = 5
+    bucket = 16
+    to_dead = 0xD00
+    to_detour = 0xD01
+    load_row(script, 160, bucket, [(to_dead, rt.route_word(1 << dead)), (to_detour, rt.route_word(1 << detour))]
+             + [None] * 4)
+    script.bucket(bucket, 160, 1)
+    script.read(rt.STATUS, value=0x7F << 14, mask=0x7F << 14, note="every port up")
+    tag = 0
+
+    def fill(ident):
+        nonlocal tag
+        for number in range(10):
+            tag += 1
+            bits, length = random_packet(generator, ident, bucket, tag, long=False)
+            script.send(arrival, bits, length)
+        script.action(sc.WAIT_NS, d=12000)
+
+    def probe(note):
+        nonlocal tag
+        tag += 1
+        bits, length = random_packet(generator, to_dead, bucket, tag, long=False)
+        script.send(arrival, bits, length, note=note)
+        script.action(sc.WAIT_NS, d=2000)
+        return bits, length
+
+    # link 2 full for over 1,000 cycles
+    script.action(sc.ALLOW, b=1 << dead, c=1)
+    script.action(sc.HOLD, b=dead)
+    fill(to_dead)
+
+    # diverted with link 3 free
+    script.clear_counters()
+    for number in range(6):
+        probe("diverted to link 3")
+        script.model.divert()
+    script.action(sc.EXACT_DIVERTS, d=6)
+    script.read(rt.DIVERT_COUNT)
+    script.read(rt.DROP_COUNT + rt.TIMEOUT)
+
+    # dropped with link 3 full as well
+    script.action(sc.ALLOW, b=1 << detour, c=1)
+    script.action(sc.HOLD, b=detour)
+    fill(to_detour)
+    script.clear_counters()
+    script.write(rt.DROP_INFO, 0)
+    script.action(sc.ALLOW, b=1 << dead, c=2)
+    for number in range(4):
+        bits, length = probe("dropped as timeout")
+        script.model.timeout(arrival, bits, length)
+    script.read(rt.DROP_COUNT + rt.TIMEOUT)
+    script.read(rt.DIVERT_COUNT)
+    script.capture()
+
+    # both links released
+    script.action(sc.RELEASE, b=dead)
+    script.action(sc.RELEASE, b=detour)
+    script.quiet()
+    script.action(sc.EXPECT_TIMEOUTS, d=4)
+    script.action(sc.ALLOW, b=0, c=0)
+    script.counters(range(8))
+    script.tally(sc.TALLY_DIVERTS_EXACT)
+    return script
+
+
 # DIVERT COUNT
 # Every port offers packets for all six links far faster than the links carry them, so an output is full whenever a
 # packet reaches it and nearly every copy is diverted after one cycle. A diverted copy is counted once it is written
@@ -830,7 +904,7 @@ def mbist_fault():
 
 
 RUNS = [traffic, emergency, drops, spi, reset_core, reset_link, reset_spi_chip, mbist,
-        walk_rate, workload, link_rate, framing, divert_count, mbist_fault]
+        walk_rate, workload, link_rate, framing, dead_link, divert_count, mbist_fault]
 
 
 def main():

@@ -123,3 +123,12 @@ top = "fowey_tb"
 files = ["tb/fowey_tb.sv", "tests/cases/sram_route_stuck_bit.v"]
 inc = ["tb"]
 plusargs = ["+test=mbist_fault"]
+
+# DEAD LINK
+# Emergency routing beside a link held full past wait1 + wait2. It runs as an extra bench because the main bench
+# already has the twelve runs that sign-off allows.
+[[extra_bench]]
+top = "fowey_tb"
+files = ["tb/fowey_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=dead_link"]
