@@ -101,6 +101,7 @@ The input and output delays are given in the interface note's Pins section and p
 - A link input arrives at most 11 ns after the clock edge: a neighbour's 9 ns of clock-to-out plus 2 ns for the board trace and the clock skew between the two chips. The board must keep trace and skew within those 2 ns.
 - A link input stays valid at least 2 ns after the clock edge. The neighbour's minimum clock-to-out, less any clock skew that makes Fowey's edge late, must cover it.
 - Fowey's own link outputs must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad (specification, section Budgets), so a neighbour receives them within the same 11 ns.
+- Fowey's own link outputs change no sooner than 2 ns after the clock edge at the pad (output delay -2 ns at every corner), so a Fowey neighbour's 2 ns of hold is met where the board trace's delay covers any clock skew that makes the neighbour's edge late.
 - The local port has 10 ns each way, and its inputs may change at the clock edge (0 ns of hold). SPI has 40 ns each way.
 
 Every output drives a 5 pF board load and every input is driven as if by a ``sg13g2_buf_4``. The outputs are ``sg13g2_IOPadOut16mA`` pads, whose largest load in the kit's I/O Liberty at the slow corner is 2.1 pF, so the delay into 5 pF rests on extrapolation beyond the pad's table (specification, section Budgets).
@@ -159,7 +160,7 @@ Each clock domain can also be reset alone. The interface note's Resets section l
      - 200 ns between transfers
      - the SPI bit counter, shift register and ``spi_miso`` are cleared
 
-A link partner must answer a reset token within 8 beats. Fowey answers in 3.
+The end that sends a reset token must sample the partner's acknowledge at most 8 beats after it launched that token. Fowey's own round trip is 3.
 
 Table load and status over SPI
 ------------------------------

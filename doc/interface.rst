@@ -6,7 +6,7 @@ Fowey-MCR routes multicast spike packets between a 16-core processor chip on its
 Pins
 ----
 
-Every pin goes through a pad of the ring. Input pads are ``sg13g2_IOPadIn`` and output pads ``sg13g2_IOPadOut16mA``. Timing is given against the clock at its pad, with a board load of 5 pF and a ``sg13g2_buf_4`` driver on every input.
+Every pin goes through a pad of the ring. Input pads are ``sg13g2_IOPadIn`` and output pads ``sg13g2_IOPadOut16mA``. Timing is given against the clock at its pad, with a board load of 5 pF and a ``sg13g2_buf_4`` driver on every input. A link output changes no sooner than 2 ns after the clock edge (output delay -2 ns), because it feeds the link input of a Fowey neighbour, which needs 2 ns of hold.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ Every pin goes through a pad of the ring. Input pads are ``sg13g2_IOPadIn`` and 
      - Clock
      - Function
      - Input delay (min / max)
-     - Output delay (max)
+     - Output delay (min / max)
    * - ``link0_rx_data[1:0]`` ... ``link5_rx_data[1:0]``
      - in
      - ``link_clk``
@@ -34,13 +34,13 @@ Every pin goes through a pad of the ring. Input pads are ``sg13g2_IOPadIn`` and 
      - ``link_clk``
      - link transmit data, scan-out in test mode
      -
-     - 11 ns
+     - -2 / 11 ns
    * - ``link0_tx_frame`` ... ``link5_tx_frame``
      - out
      - ``link_clk``
      - link transmit frame
      -
-     - 11 ns
+     - -2 / 11 ns
    * - ``local_rx_data[7:0]``, ``local_rx_frame``
      - in
      - ``link_clk``
@@ -52,7 +52,7 @@ Every pin goes through a pad of the ring. Input pads are ``sg13g2_IOPadIn`` and 
      - ``link_clk``
      - local port transmit
      -
-     - 10 ns
+     - 0 / 10 ns
    * - ``spi_sclk``
      - in
      -
@@ -70,7 +70,7 @@ Every pin goes through a pad of the ring. Input pads are ``sg13g2_IOPadIn`` and 
      - ``spi_sclk``
      - SPI data out
      -
-     - 40 ns
+     - 0 / 40 ns
    * - ``core_clk``
      - in
      -
@@ -203,8 +203,8 @@ Each end of a link is in one of three states: down, waiting for an acknowledge, 
 - An end that goes down with its link logic running sends at least 8 tokens before it may leave down, even when the reset that took it down is shorter. A link reset bit takes effect on the link side only after one token has gone out, so the partner cuts its packet short rather than counting a length error.
 - When an end leaves down, it sends one idle beat with code none and then repeats the token, waiting for an acknowledge. While waiting, it ignores frames and credits. A token run that began while the end was down is not a new run when it comes up.
 - Every reset holds an end down at least until the acknowledge to its last token could have come back. For a reset that sends tokens, the 8 tokens cover it. For a link reset or ``rst_n``, the reset itself must last at least 16 link cycles, which any reset bit written over SPI does (a write takes 4 us).
-- A partner must answer a token within 8 beats (Fowey answers in 3). The acknowledge to the tokens sent while down then arrives while the end is still down and is ignored, so it is never taken for the acknowledge of the later run. Without this bound the partner's first grants would be counted as well as its second, and its FIFO could overflow.
-- A run of tokens is a series of consecutive token beats. An end acts only on the first token of a run: it drops any packet it is receiving, cuts short any packet it is sending, sets its credits and its granted count to zero, sends an acknowledge and enters the running state. It then grants every free entry again.
+- The end that sends a token must sample the partner's acknowledge at most 8 beats after it launched that token (Fowey's own round trip is 3). The acknowledge to the tokens sent while down then arrives while the end is still down and is ignored, so it is never taken for the acknowledge of the later run. Without this bound the partner's first grants would be counted as well as its second, and its FIFO could overflow.
+- A run of tokens is a series of consecutive token beats. An end acts only on the first token of a run: it drops any packet it is receiving, a frame whose idle beat is this token included, cuts short any packet it is sending, sets its credits and its granted count to zero, sends an acknowledge and enters the running state. It then grants every free entry again.
 - An acknowledge received while waiting puts the end into the running state, and it then grants its free entries. An acknowledge received while running is ignored.
 
 A reset of the chip's core alone therefore stops both partners of every port at once. They hold no credit for a FIFO in reset, so no packet is sent into it, and every credit is granted afresh when the core leaves reset.
@@ -232,7 +232,7 @@ The SPI target runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``s
 Registers
 ---------
 
-All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Reset values hold after ``rst_n``. The router reset bit does not change any register.
+All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Reads of the write-only registers and of addresses not in the table return 0. Reset values hold after ``rst_n``. The router reset bit does not change any register.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Res
      - ``WALK_COUNT``
      - R
      - 0
-     - packets walked since the counters were cleared
+     - packets walked since the counters were cleared: packets that read at least one row
    * - 0x1F
      - ``COUNT_CLEAR``
      - W
@@ -362,6 +362,8 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Res
      - RW
      - 0
      - bucket directory entry b: bits 7:0 base row, bits 10:8 row count (0 to 4, larger values are stored as 4)
+
+A packet whose bucket has no rows is not counted and does not move ``WALK_FIRST`` or ``WALK_LAST``.
 
 Drop reasons
 ~~~~~~~~~~~~
@@ -397,7 +399,7 @@ Drop reasons
      - ``timeout``: a copy held past ``wait1 + wait2`` at a full output
      - copy
 
-The header check applies the reasons 1, 0, 2, 1, 3 in that order (a bad frame length first, then parity, type, payload flag and mark) and reports the first that fails.
+The header check applies the reasons 1, 0, 2, 1, 3 in that order (a bad frame length first, then parity, type, payload flag and mark) and reports the first that fails. A matching entry is checked for route parity before its destination bits.
 
 Drop capture
 ~~~~~~~~~~~~
@@ -457,11 +459,11 @@ Full outputs
 
 Each output o has a blocked timer, which counts the core cycles in which output o is full and clears in any cycle in which it is not full. It saturates. An output FIFO whose port is down reads as full. A copy for output o is written in the first cycle in which o is not full. While o is full:
 
-- once the timer reaches ``wait1 + wait2``, the copy is dropped as ``timeout``;
-- otherwise, once it reaches ``wait1``, a copy marked 00 for link j is diverted: it leaves instead on link (j + 1) mod 6, marked 01, and ``DIVERT_COUNT`` counts it in the cycle in which it is written to that link;
+- a copy marked 00 for link j is diverted once the timer reaches ``wait1``, however long o has been full: it leaves instead on link (j + 1) mod 6, marked 01, and ``DIVERT_COUNT`` counts it in the cycle in which it is written to that link;
+- a copy for the local port or a copy already marked is never diverted, and is dropped as ``timeout`` once the timer reaches ``wait1 + wait2``;
 - otherwise the copy waits.
 
-Copies for the local port and copies already marked are never diverted. A diverted copy is itself dropped as ``timeout`` if link (j + 1) mod 6 stays full past ``wait1 + wait2``, and it is then counted in ``DROP_COUNT`` and not in ``DIVERT_COUNT``.
+A diverted copy is dropped as ``timeout`` once link (j + 1) mod 6 is full and its timer has reached ``wait1 + wait2``, and it is then counted in ``DROP_COUNT`` and not in ``DIVERT_COUNT``. A copy marked 00 for a link is therefore dropped only when the link and its detour are both blocked.
 
 Output control writes all of a packet's copies whose outputs are free in one cycle and holds the packet, stopping the pipeline behind it, until every copy has been written or dropped. Where a diverted copy and a normal copy of the same packet need the same link, the normal copy is written first and the diverted one in a later cycle, so both are delivered.
 
@@ -499,7 +501,7 @@ Outcome where requests meet
 MBIST
 -----
 
-Software clears ``CTRL.enable``, writes 1 to ``MBIST`` bit 0 and polls ``STATUS`` until ``mbist_done`` is 1. ``mbist_busy`` is 1 meanwhile. MBIST runs a March C- test on all twelve SRAMs at once, first with all-zero background data and then with a checkerboard, through the SRAMs' BIST ports at the core clock. A ``mbist_fail`` bit is set for each SRAM that read a wrong word. The table is left all zero, so every entry is invalid, and the bucket directory is cleared at the start: software must reload both. A new start clears ``mbist_done`` and ``mbist_fail``. A start while ``enable`` is 1 or while MBIST runs is ignored. Setting ``enable`` while MBIST runs takes effect only when it is done.
+Software clears ``CTRL.enable``, writes 1 to ``MBIST`` bit 0 and polls ``STATUS`` until ``mbist_done`` is 1. ``mbist_busy`` is 1 meanwhile. MBIST runs a March C- test on all twelve SRAMs at once, first with all-zero background data and then with a checkerboard, through the SRAMs' BIST ports at the core clock. A ``mbist_fail`` bit is set for each SRAM that read a wrong word. The table is left all zero, so every entry is invalid, and the bucket directory is cleared at the start: software must reload both. A new start clears ``mbist_done`` and ``mbist_fail``. A start while ``enable`` is 1 or while MBIST runs is ignored. Setting ``enable`` while MBIST runs takes effect only when it is done. ``BUCKET`` writes are carried out while it runs. A router reset or a link reset does not stop MBIST, which runs to its end.
 
 Resets
 ------

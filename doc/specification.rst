@@ -85,7 +85,7 @@ The bucket directory is 64 entries of 11 bits in flops (base row and a row count
 Routing rules
 ~~~~~~~~~~~~~
 
-The interface note gives the rules in full. In short, a hit sends a copy to every link and core in the route word, a miss leaves on the link opposite its arrival, and a local-port miss is dropped. Each output has its own blocked timer. Once it reaches ``wait1`` a copy for link j is diverted to link (j + 1) mod 6 marked 01, and once it reaches ``wait1 + wait2`` the copy is dropped. A dead output therefore holds the pipeline once, for at most ``wait1 + wait2`` cycles, and never throttles the other outputs. A packet marked 01 takes its second detour leg without a lookup, and a packet marked 10 is routed as if it had arrived one link further clockwise, so a miss after a detour keeps its line. The parity bit is recomputed whenever the mark changes.
+The interface note gives the rules in full. In short, a hit sends a copy to every link and core in the route word, a miss leaves on the link opposite its arrival, and a local-port miss is dropped. Each output has its own blocked timer. Once it reaches ``wait1`` a copy for link j is diverted to link (j + 1) mod 6 marked 01, and the diverted copy is dropped only if that link's timer reaches ``wait1 + wait2``. A copy that cannot be diverted (to the local port, or already marked) is dropped once its own output's timer reaches ``wait1 + wait2``. A dead output therefore holds the pipeline once, for at most ``wait1 + wait2`` cycles, and never throttles the other outputs, and the traffic of a dead link keeps leaving on its detour for as long as the next link takes it. A packet marked 01 takes its second detour leg without a lookup, and a packet marked 10 is routed as if it had arrived one link further clockwise, so a miss after a detour keeps its line. The parity bit is recomputed whenever the mark changes.
 
 Where a diverted copy and a normal copy of one packet need the same link, output control writes the normal copy first and the diverted one in a later cycle, keeping separate pending masks for the two kinds.
 
