@@ -5,18 +5,14 @@ export TMPDIR := /tmp
 THREADS ?= 4
 
 # RELEASES
-# RELEASE selects the release that a run builds and judges: its build folder, its own flow steps (the files under
-# flow/release_RELEASE/ take the place of those of the same name in flow/), the sign-off variant with its own rows in
-# runs/signoff.csv, the databases of the own checks and the test program's folder. It is part of every stage's
-# hash. Release 1.1 reads only the files that built it.
+# RELEASE names the set of flow steps that a run builds with, and is part of every stage's hash. Only release 1.1's
+# steps build this design. Release 1.2's own steps (flow/release_1.2/, a base-layer revision of release 1.1's
+# design) stay in the tree and run at commit c5e1470, which holds the Makefile rules that select them.
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
-RELEASE_SUFFIX :=
-else ifeq ($(RELEASE),1.2)
-RELEASE_SUFFIX := -1.2
-else
-$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
+ifneq ($(RELEASE),1.1)
+$(error RELEASE is 1.1; release 1.2's steps run at commit c5e1470)
 endif
+RELEASE_SUFFIX :=
 SIGNOFF_NAME := fowey$(RELEASE_SUFFIX)
 SIGNOFF := signoff run signoff/fowey.toml -j $(THREADS)$(if $(RELEASE_SUFFIX), -D release=$(RELEASE_SUFFIX) -D build=$(SIGNOFF_NAME))
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
