@@ -138,8 +138,30 @@ foreach name [lsort -unique $chain_nets] {
 }
 puts "rebuffer chains: [llength $chained] cells removed, [llength $merged] merged nets"
 
+# NETS LEFT WITH ROUTING VIOLATIONS
+# The route stage can end at its iteration limit with a few shorts that its passes no longer move. Each signal net
+# named in its report is made afresh inside the incremental route, so that both routers route it again from its pins.
+set drc_report $build/reports/route_drc.rpt
+if {![file exists $drc_report]} {
+  error "no $drc_report: the route stage writes it"
+}
+set violation_nets {}
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend violation_nets $name
+    }
+  }
+}
+close $stream
+set violation_nets [lsort -unique $violation_nets]
+puts "nets with routing violations in the route stage: [llength $violation_nets] ([join $violation_nets { }])"
+
 global_route -start_incremental
-foreach name $merged {
+foreach name [lsort -unique [concat $merged $violation_nets]] {
   renew_net $name
 }
 # LONG WIRES ON WEAK DRIVERS
