@@ -172,7 +172,7 @@ The plan for the production test patterns of release 1.1 was read against the re
 Release 1.2 recovery review
 ---------------------------
 
-The plan for release 1.2, a base-layer revision that removes cells and power that the flow added without cause, was read against the requirements, the released flow, its records and the sign-off configuration. Each row names the test or run that covers the fix and says how far it has run; the figures are in runs/release_1_2_recovery.rst. Release 1.2 is not signed off, so the rows that rest on its sign-off run are open.
+The plan for release 1.2, a base-layer revision that removes cells and power that the flow added without cause, was read against the requirements, the released flow, its records and the sign-off configuration. Each row names the test or run that covers the fix and says how far it has run; the figures are in runs/release_1_2_recovery.rst. Release 1.2 is not signed off, so the rows that rest on its sign-off run are open. It is not continued: the design changed after it (emergency routing and the link outputs' hold) and was laid out again with release 1.1's steps, and release 1.2's steps stay in ``flow/release_1.2/``, outside the build and CI, and run at commit c5e1470.
 
 .. list-table::
    :header-rows: 1

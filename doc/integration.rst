@@ -5,7 +5,7 @@ Fowey-MCR is a multicast spike router built as one flat chip, pads included, on 
 
 These notes describe release 1.1, commit ec62873, which ``make signoff`` signed off from a clean checkout with its production test program (run record "Release 1.1"). Release 1.1 adds the test program (section Production test) to release 1.0, commit a51976f (run record "Release 1.0"), and leaves the design unchanged. What is open at the release is listed under Sign-off status.
 
-Release 1.2, a base-layer revision of the same design that removes cells and power that the flow added without cause, is in progress and not signed off (run records "Release 1.2 recovery" and "Release 1.2 run"): its second release run reached a GDS, but sign-off found setup at -0.1715 ns at slow on the packet counter's carry, so no view of it is handed off. Its views, once signed off, will be built with ``RELEASE=1.2`` into ``build/fowey-1.2``; until then every view in these notes is release 1.1's, which every target builds by default.
+Release 1.2, a base-layer revision of release 1.1's design, was not signed off and is not continued (run record "Release 1.2 run"). Its steps run at commit c5e1470.
 
 Hand-off views
 --------------
