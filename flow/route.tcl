@@ -65,6 +65,52 @@ if {$step eq "global"} {
   detailed_placement
   check_placement -verbose
 
+  # SRAM EDGE TRACKS
+  # Over an SRAM, Metal5 runs between the macro grid's stripes, and Metal4 below them holds only the macro's supply
+  # pins and obstructions. A wire on a Metal5 track between the two stripes nearest an SRAM edge can leave only along
+  # Metal5, yet the global router's gcell row that straddles the edge offers those tracks to nets that turn into the
+  # rows beyond the edge, and the detailed router then holds shorts against the outer VDD stripe for over 50 passes.
+  # Those tracks, and any between the outer stripe and the edge, are closed on Metal5 before the global route, so that
+  # both routers see them taken. Tracks deeper over the SRAM stay open to wires that pass over it.
+  set metal5 [[$db getTech] findLayer Metal5]
+  set closed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set stripes {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} continue
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $metal5} continue
+          if {[$wire xMin] > $x0 + ($x1 - $x0) / 10 || [$wire xMax] < $x1 - ($x1 - $x0) / 10} continue
+          if {[$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]} continue
+          lappend stripes [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    set stripes [lsort -integer -index 0 -unique $stripes]
+    if {[llength $stripes] < 2} {
+      error "SRAM [$inst getName] has [llength $stripes] Metal5 stripes over it, 2 or more expected"
+    }
+    lassign [lindex $stripes 0] bottom0 bottom1
+    lassign [lindex $stripes 1] next0 next1
+    lassign [lindex $stripes end] top0 top1
+    lassign [lindex $stripes end-1] below0 below1
+    set gaps [list [list [$box yMin] $bottom0] [list $bottom1 $next0] [list $below1 $top0] [list $top1 [$box yMax]]]
+    foreach gap $gaps {
+      lassign $gap y0 y1
+      if {$y1 <= $y0} continue
+      odb::dbObstruction_create $block $metal5 $x0 $y0 $x1 $y1
+      incr closed
+      puts [format "Metal5 closed over %s: y %.3f to %.3f" [$inst getName] [expr {$y0 / double($dbu)}] \
+        [expr {$y1 / double($dbu)}]]
+    }
+  }
+  puts "SRAM edge tracks closed on Metal5: $closed boxes"
+
   # GLOBAL ROUTE
   set overflow [routed_global -congestion_iterations 80 -congestion_report_file $build/reports/grt_congestion.rpt \
     -allow_congestion -verbose]
