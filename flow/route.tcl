@@ -155,6 +155,12 @@ if {$step eq "global"} {
   check_placement -verbose
 
   # DETAILED ROUTE
+  # In the relayout the router came down to one violation by pass 16, and in an earlier run by pass 41, and held it
+  # for every later pass, each of 5 to 15 minutes. The stage therefore stops after 18 passes, and the ECO routes
+  # afresh the nets that it leaves with violations.
+  if {![info exists ::env(ROUTE_ITERATIONS)]} {
+    set ::env(ROUTE_ITERATIONS) 18
+  }
   lassign [routed_detailed route] violations antennas
   puts "antenna violations after detailed route: $antennas"
   global_connect
