@@ -324,7 +324,7 @@ The limit is 2% (24 mV) at 1.25 times the power-virus power, which is 1.6% at th
 Ports
 ~~~~~
 
-A link output must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad: clock pad and tree (under 3 ns), clock-to-output, and the 16 mA pad into 5 pF (3.4 ns at slow). Link inputs have 2 ns of hold from the board and local inputs have none, and the link tree's insertion of about 1.6 ns at slow must be covered by delay on the data path. No sg13g2 output pad is rated for 5 pF at slow (16 mA: 2.1 pF), so the output pads' outside pins are held to the pads' own table range in sign-off, with the board load as the reason.
+A link output must leave within 20 - 11 - 0.6 = 8.4 ns of the clock edge at the pad: clock pad and tree (under 3 ns), clock-to-output, and the 16 mA pad into 5 pF (3.4 ns at slow). A link output must also hold for 2 ns after that edge, since a Fowey neighbour's link input needs 2 ns of hold: the clock pad and tree (about 2 ns at slow, less at fast) and the pad's own delay (about 1 ns at fast) cover most of it, and the flow's hold repair adds delay where they do not. Link inputs have 2 ns of hold from the board and local inputs have none, and the link tree's insertion of about 1.6 ns at slow must be covered by delay on the data path. No sg13g2 output pad is rated for 5 pF at slow (16 mA: 2.1 pF), so the output pads' outside pins are held to the pads' own table range in sign-off, with the board load as the reason.
 
 SRAM pins need hold padding: ``A_ADDR`` has -0.74 ns setup and 0.85 ns hold at slow.
 
