@@ -3,7 +3,7 @@ Fowey-MCR integration notes
 
 Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
 
-These notes describe release 1.1, commit ec62873, which ``make signoff`` signed off from a clean checkout with its production test program (run record "Release 1.1"). Release 1.1 adds the test program (section Production test) to release 1.0, commit a51976f (run record "Release 1.0"), and leaves the design unchanged. What is open at the release is listed under Sign-off status.
+These notes describe the design at this commit, which is release 1.1's with two repairs: emergency routing keeps a dead link's traffic on its detour, and the link outputs hold for 2 ns after the clock edge. Its new layout is not yet signed off (run record "Relayout after the emergency routing and link hold repairs"). Release 1.1, commit ec62873, was signed off by ``make signoff`` from a clean checkout with its production test program (run record "Release 1.1"), and the layout figures in these notes are release 1.1's or release 1.0's where they say so. Release 1.1 adds the test program (section Production test) to release 1.0, commit a51976f (run record "Release 1.0"). What is open is listed under Sign-off status.
 
 Release 1.2, a base-layer revision of release 1.1's design, was not signed off and is not continued (run record "Release 1.2 run"). Its steps run at commit c5e1470.
 
@@ -338,7 +338,7 @@ The program of release 1.1 (run records "Production test" and "Release 1.1") has
 Sign-off status
 ---------------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` of release 1.1 on a clean checkout gave SIGNOFF PASS at level ``fowey``, with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"):
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. The design at this commit is not signed off: its new layout missed setup by about 0.5 ns on the event counters' saturating add at the last measured stage (run record "Relayout after the emergency routing and link hold repairs"), and the figures below are release 1.1's. ``make signoff`` of release 1.1 on a clean checkout gave SIGNOFF PASS at level ``fowey``, with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"):
 
 .. list-table::
    :header-rows: 1

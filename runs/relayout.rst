@@ -50,4 +50,23 @@ Run 3
 
 Commit c8cd6e1 stops the route stage after 18 passes, since the router had come down to one violation by pass 16 in run 2 and by pass 41 in run 1 and then held it, and the ECO routes afresh the nets that the route leaves with violations. The same clone, moved to c8cd6e1, ran ``make signoff THREADS=8`` again at 22:24 UTC; the global route was rerun because its script changed and gave run 2's figures exactly, so the repair stage, whose input database was the same to the byte, was not rerun.
 
-Its route, ECO and sign-off had not ended when this record was written.
+The route stage stopped after its 18 passes at 00:24 UTC with one violation and 90 antenna nets, which wait for a clean route:
+
+.. code-block:: text
+
+   route      setup WNS  -1.894 TNS   -42.649 (189) hold WNS   0.043 TNS     0.000 (0) cells 189273 violations 1 antennas 90
+   eco_input  setup WNS  -1.880 TNS   -26.245 (95) hold WNS  -0.076 TNS    -0.084 (3) cells 52726
+
+   violation type: Short
+   	srcs: net:u_core.u_registers.read_word\[6\] net:VSS
+   	bbox = (1492.6000, 854.8300) - (1492.8600, 854.9900) on Layer Metal1
+
+The ``eco_input`` line is the routed database's extraction. The ECO removed 138 rebuffer cells (25 merged nets), marked ``read_word[6]`` to be routed afresh, enlarged 46 cells and added 8 repair and 28 hold buffers, 545 cells changed and 1,793 nets to route again. Its setup repair ended at -0.495 ns on ``walk_count[4]`` by its own estimate, and its hold repair at -0.007 ns on ``link0_tx_frame``.
+
+The counters decide setup. On the extracted routed database (a separate OpenROAD session reading the ECO's input SPEF), the worst path to ``walk_count[4]`` runs from ``walk_count[0]`` through 33 gates of the saturation chain and 8 buffers, 6.46 ns from its output to the data input at slow, and 46 of the 60 worst endpoints are ``PACKET_COUNT``, ``WALK_COUNT`` or drop counter bits. Sizing alone cannot remove a chain of that depth, and the chain is a loop through the same registers, so clock skew cannot help it either. The counter trial above removes the chain in synthesis but crowded the global route.
+
+The link outputs' hold under the new -2 ns minimum output delay is met at all but one pin. On the same extraction at fast, ``link0_tx_frame`` arrives 2.04 ns after the edge against 2.05 ns required (2 ns and 0.05 ns of hold uncertainty), -0.01 ns, ``link5_tx_frame`` has +0.01 ns and every other link output +0.05 ns or more.
+
+The ECO's route had come down to 98 violations after its seventh pass at 01:02 UTC, when this record was written, so the run had no final database, GDS or sign-off result by then. The design at this commit is therefore not signed off, and ``signoff/pending`` lists the slack item with these figures.
+
+What was not run: the sign-off command on any database of the relayout, the project's own checks after layout (scan shift, four-state netlist simulation, IR and clock reports), the production test program on the new netlist, and the hand-off views.

@@ -474,3 +474,39 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (route); sign-off ``drc`` not ended when recorded
      - not read
      - Release 1.2 run (Release run 2: the ECO and its second round)
+   * - relayout run 1
+     - clean clone of 4c84e2b (emergency routing and link hold repairs), ``make signoff THREADS=8``: global route repair, then a detailed route that held 1 violation from pass 41 to pass 58, when the machine stopped
+     - -2.363 (global route repair)
+     - -102.8
+     - +0.051
+     - 0
+     - 1 (route, pass 58)
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Run 1)
+   * - relayout run 2
+     - clean clone of 44dae57 (Metal5 closed at the SRAM edges): detailed route at 1 violation from pass 17 to 21, stopped
+     - -1.894 (global route repair)
+     - -42.6
+     - +0.043
+     - 0
+     - 1 (route, pass 21)
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Run 2)
+   * - relayout counter trial
+     - local commit, not landed: the counters' saturating add as one 33-bit sum; the global route repair stopped with GRT-0232, then left 154 overflowed cells
+     - -10.98 (global route repair)
+     - not read
+     - -0.561
+     - 154
+     - not run
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Counter trial)
+   * - relayout run 3
+     - clone of c8cd6e1 (route stage stopped after 18 passes), ``make signoff THREADS=8``: route stage with 1 Metal1 short and 90 antenna nets; the ECO removed 138 rebuffer cells and changed 545, its repair estimate -0.495 ns on ``walk_count[4]``; its route at 98 violations after 7 passes when recorded, no sign-off
+     - -1.880 (routed extraction)
+     - -26.2
+     - -0.076 (routed extraction)
+     - 0
+     - 1 (route stage)
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Run 3)

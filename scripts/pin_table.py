@@ -214,6 +214,9 @@ def match_ports(selector, where):
     return found
 
 
+NUMBER = re.compile(r"-?[0-9]+(\.[0-9]+)?")
+
+
 def options(items, where, flags=(), valued=()):
     found = {}
     rest = []
@@ -227,7 +230,7 @@ def options(items, where, flags=(), valued=()):
                 fail(f"{where}: {item} has no value")
             found[item] = items[index + 1]
             index += 1
-        elif item.startswith("-"):
+        elif item.startswith("-") and not NUMBER.fullmatch(item):
             fail(f"{where}: option {item} is not understood")
         else:
             rest.append(item)
