@@ -93,23 +93,13 @@ module fowey_registers (
     localparam logic [6:0] ADDRESS_DROP_PACKET_MIDDLE = 7'h22;
     localparam logic [6:0] ADDRESS_DROP_PACKET_HIGH = 7'h23;
 
-    // Adds an event count to a counter that sticks at all ones. The late
-    // event inputs only reach a 3-bit add, whose carry meets the all-ones
-    // prefix of the upper bits, and that comes from the count alone.
+    // Adds an event count to a counter that sticks at all ones. The sum is
+    // one 33-bit add, so its carry maps to a look-ahead, and the carry out
+    // saturates the count.
     function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [2:0] amount);
-        logic [3:0]  low;
-        logic [29:0] upper_ones;
-        logic [31:0] sum;
-        low = {1'b0, count[2:0]} + {1'b0, amount};
-        upper_ones[0] = 1'b1;
-        for (int i = 1; i < 30; i++) begin
-            upper_ones[i] = upper_ones[i - 1] & count[i + 2];
-        end
-        sum[2:0] = low[2:0];
-        for (int i = 3; i < 32; i++) begin
-            sum[i] = count[i] ^ (low[3] & upper_ones[i - 3]);
-        end
-        return sum | {32{low[3] & upper_ones[29]}};
+        logic [32:0] sum;
+        sum = {1'b0, count} + {30'd0, amount};
+        return sum[31:0] | {32{sum[32]}};
     endfunction
 
     // SPI REQUEST
