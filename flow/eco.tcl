@@ -219,6 +219,38 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,clone" -repair_tns 100 -max_passes 1000 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
+# LINK OUTPUT HOLD
+# A link output must hold for 2 ns after its clock edge at the pad. repair_timing buffers no net at a pad, so a hold
+# miss at a link output stays (RSZ-0064). Each link output under 0.1 ns of hold slack gets a delay cell ahead of its
+# pad, enlarged until the slack reaches 0.1 ns. Setup at these outputs has over 3 ns to spare.
+set hold_delays 0
+foreach port [get_ports link*_tx_*] {
+  set name [get_full_name $port]
+  if {[get_property $port slack_min] >= 0.1} continue
+  set pad [get_cells u_pad_[regsub -all {\[(\d+)\]} $name {_\1}]]
+  set load [get_pins -of_objects $pad -filter "direction == input"]
+  if {[llength $load] != 1} {
+    error "pad of $name has [llength $load] input pins, expected 1"
+  }
+  lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+  incr hold_delays
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $load -buffer_name eco_link_hold_$hold_delays \
+    -net_name eco_link_hold_net_$hold_delays \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  # insert_buffer may number the names that it is given: the delay cell is the pad input's new driver.
+  set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+  if {[get_property $delay ref_name] ne "sg13g2_dlygate4sd1_1"} {
+    error "no delay cell ahead of the pad of $name"
+  }
+  foreach master {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    if {[get_property $port slack_min] >= 0.1} break
+    replace_cell $delay $master
+  }
+  puts [format "link output %s: %s %s, hold slack %.3f ns" $name [get_full_name $delay] \
+    [get_property $delay ref_name] [get_property $port slack_min]]
+}
+puts "link output delay cells: $hold_delays"
+
 # LEGALIZATION
 set free [dict create]
 foreach inst [$block getInsts] {
