@@ -57,10 +57,10 @@ $(FOWEY_BUILD)/9_eco_input_slow.spef: $(FOWEY_BUILD)/hash/eco.sha
 $(FOWEY_BUILD)/9_eco.odb: $(FOWEY_BUILD)/9_eco_input_slow.spef
 	$(FOWEY_ENV) ECO_STEP=repair $(FOWEY_OPENROAD) -log $(FOWEY_BUILD)/9_eco.log $(call fowey_script,eco)
 
-# A release with its own second round (flow/release_RELEASE/eco2.tcl) repairs once more on the extraction of the
-# first round's routed database, and its final stage reads that round's database.
-FOWEY_ECO2 := $(wildcard flow/release_$(RELEASE)/eco2.tcl)
-FOWEY_ECO_DB := $(if $(FOWEY_ECO2),9_eco2.odb,9_eco.odb)
+# The second round repairs once more on the extraction of the first round's routed database, and the final stage
+# reads its database.
+FOWEY_ECO2 := $(call fowey_script,eco2)
+FOWEY_ECO_DB := 9_eco2.odb
 
 $(FOWEY_BUILD)/hash/eco2.sha: $(FOWEY_BUILD)/9_eco.odb $(FOWEY_BACKEND_TCL) $(FOWEY_ECO2) $(FOWEY_SDC) FORCE
 	$(fowey_stamp)

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/stage.tcl
 set ::clock_tree_built 1
-load_stage 9_eco.odb
+load_stage 9_eco2.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
