@@ -259,12 +259,12 @@ dict for {name pin} $delay_cells {
 puts "hold delay given back: [dict size $delay_cells] delay cells on failing paths, $smaller steps smaller"
 
 # REPAIR
-# Electrical repair with the 20% margins as in the first round, then setup, then hold. Setup may here also buffer a
-# heavy net's loads off the critical path. No buffer is removed, since removing one inside an incremental route
-# stops the global router (GRT-0703).
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,buffer,clone" -repair_tns 100 -max_passes 1000 \
-  -skip_last_gasp
+# Setup by sizing alone, then hold. A net that this round creates is routed with no later repair, and its placement
+# estimate can be far short of its route: in run 4 this round's electrical repair split a net over its fanout limit,
+# where the flow counts antenna diodes as loads and sign-off does not, with a sg13g2_buf_1 that drove 0.25 pF once
+# routed and missed setup by 0.189 ns. So no electrical repair and no setup buffering run here; the slow drivers
+# above and the first round's repair keep the electrical limits.
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -repair_tns 100 -max_passes 1000 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
 # LINK OUTPUT HOLD
