@@ -6,7 +6,7 @@ Two faults changed what is laid out, so the design was laid out again with relea
 - Emergency routing dropped every copy marked 00 for a blocked link once that link's timer had passed ``wait1 + wait2``, however free the next link was, so a link that failed for good lost its traffic after less than a microsecond at the reset waits. Output control now diverts such a copy whenever the timer is at or past ``wait1``, and only the next link's timer can drop it (``rtl/fowey_output_control.sv``, commit 4c84e2b). The bench case ``dead_link`` (commit 4386e8d) holds link 2 full past ``wait1 + wait2`` and expects six copies on link 3 marked 01 and ``DIVERT_COUNT`` at 6, then four timeouts with link 3 full too. On the old rule it fails at its first check (``0 diverted copies seen, expected at least 6``), and every other bench run passes on both rules.
 - The link outputs had a minimum output delay of 0 ns, though they feed a Fowey neighbour's link inputs, which need 2 ns of hold. ``constraints/func.sdc`` and ``constraints/mbist.sdc`` now set ``-min -2.0`` on ``link*_tx_*``, which the flow's hold repair meets at the fast corner.
 
-The ECO also routes afresh the signal nets that the route stage leaves with violations (commit c111de0).
+The ECO also routes afresh the signal nets that the route stage leaves with violations (commit c111de0). Runs 1 to 3 used release 1.1's flow steps otherwise. For runs 4 to 6 the counters' add, the placement of the SRAM channels, the link outputs' delay cells and a second ECO round changed, as their sections say.
 
 Run 1
 -----
@@ -43,7 +43,7 @@ The detailed route went from 27,703 violations after its first pass to 30 after 
 Counter trial
 -------------
 
-A trial on a local commit, not landed, wrote the counters' saturating add as one 33-bit sum, so that synthesis maps its carry to the look-ahead that the flow uses for adders. The old and new functions were proved equal by a SAT miter in Yosys (and a miter against a copy without the saturation failed, as it should). On the synthesised netlist at slow, with ideal clocks and no wires, the packet counter's worst path went from 35 gates and +1.93 ns to 24 gates and +2.84 ns, for 0.15% more area. ``make test`` passed on it (lock, design, bench, coverage and mutants; survivors 90 and 103, as before). Its placement differed, and after the clock tree setup was +0.005 ns; but the global route repair's buffering met a crowded spot by the western clock trunk (near (750, 1260) um): its incremental route first stopped with GRT-0232 after 30 minutes, and once allowed to continue it left setup at -10.98 ns on an SRAM enable, hold at -0.561 ns and 154 overflowed cells. The trial was stopped at 23:27 and the design is laid out with the add as it was.
+A trial on a local commit, not landed, wrote the counters' saturating add as one 33-bit sum, so that synthesis maps its carry to the look-ahead that the flow uses for adders. The old and new functions were proved equal by a SAT miter in Yosys (and a miter against a copy without the saturation failed, as it should). On the synthesised netlist at slow, with ideal clocks and no wires, the packet counter's worst path went from 35 gates and +1.93 ns to 24 gates and +2.84 ns, for 0.15% more area. ``make test`` passed on it (lock, design, bench, coverage and mutants; survivors 90 and 103, as before). Its placement differed, and after the clock tree setup was +0.005 ns; but the global route repair's buffering met a crowded spot by the western clock trunk (near (750, 1260) um): its incremental route first stopped with GRT-0232 after 30 minutes, and once allowed to continue it left setup at -10.98 ns on an SRAM enable, hold at -0.561 ns and 154 overflowed cells. The trial was stopped at 23:27, and run 3 was laid out with the add as it was.
 
 Run 3
 -----
@@ -70,3 +70,88 @@ The link outputs' hold under the new -2 ns minimum output delay is met at all bu
 The ECO's route had come down to 98 violations after its seventh pass at 01:02 UTC, when this record was written, so the run had no final database, GDS or sign-off result by then. The design at this commit is therefore not signed off, and ``signoff/pending`` lists the slack item with these figures.
 
 What was not run: the sign-off command on any database of the relayout, the project's own checks after layout (scan shift, four-state netlist simulation, IR and clock reports), the production test program on the new netlist, and the hand-off views.
+
+Channel placement trials
+------------------------
+
+The counter trial's placement put 41,100 um2 of walk logic into the middle SRAM channel (y 1210 to 1310 um), where run 3 had 29,039 um2 of walk and 13,831 um2 of register logic, at about the same density (cell area summed by centre on the clock tree databases). Its first global route had no overflow, but needed 27 extra iterations against run 3's 14 and left 0.8 pF on a clock leaf net and 0.37 pF on a single-strength gate, and the congestion report of its repair lists overflow along the whole middle channel in the horizontal direction. Such a channel carries its two slots' key and route buses along its length on Metal3 and Metal5 only, and leaves upright only at its ends and through the corridor. Three placements of the counter RTL were run side by side from the same floorplan, on clones at the trial's commit, to the global route repair (``make build/fowey/7_grt_repair.odb``), from 01:32 UTC on 2026-12-25:
+
+.. list-table:: Channel placement trials, from each build's ``reports/stages.txt``; setup at slow, hold at fast, in func
+   :header-rows: 1
+
+   * - Placement
+     - After the clock tree (ns)
+     - First global route (ns)
+     - Global route repair
+   * - each channel filled to half its rows by a partial blockage, target density 0.60
+     - -0.460
+     - -3.956 (890 endpoints)
+     - setup -0.525 (50 endpoints), hold -0.060
+   * - target density 0.55, no blockage
+     - -0.226
+     - -4.027 (263 endpoints)
+     - the global route stage's repair left 99 overflowed cells, and the stage then stopped with EST-0005
+   * - both
+     - +0.003
+     - -2.780 (292 endpoints)
+     - setup -0.542 (64 endpoints, TNS -7.4), hold +0.041, no overflow
+
+The third is in the design (commit 3eb5270): the partial blockages are lifted after global placement, so the legaliser and every later repair see all rows. Its worst endpoints at the global route repair are no longer counters: a slot 2 key bit to the MBIST key compare at -0.542 ns, then the walk's route entries from -0.230 ns. The second trial's stop is a weakness of the global route script: when its repair leaves overflow, the parasitic estimate after the antenna repair finds no global route and the stage stops with EST-0005, not with a message of its own. The stage stops either way, and the script was not mended.
+
+Run 4
+-----
+
+Commit ac8d109 holds the counters' 33-bit add (commit 17d1679), the global route script that lets the repair's route updates leave a few overflowed cells for the detailed router (commit 7f8101d), the channel placement (commit 3eb5270) and, in the ECO, a delay cell ahead of the pad of each link output under 0.1 ns of hold slack (commit ac8d109), since repair_timing buffers no net at a pad. A clean clone of it ran ``make signoff THREADS=8`` at 01:54 UTC on 2026-12-25, in a build folder that began as a copy of the third placement trial's. Global placement ran again, since its script's comments had changed, and wrote the trial's database again to the byte, so the stages after it up to the global route repair kept the trial's results.
+
+.. code-block:: text
+
+   route      setup WNS  -0.642 TNS   -11.547 (68) hold WNS  -0.250 TNS    -4.006 (45) cells 190675 violations 0 antennas 0
+   eco_input  setup WNS  -0.699 TNS    -1.740 (8) hold WNS  -0.047 TNS    -0.436 (18) cells 53071
+   eco        setup WNS  -0.339 TNS    -0.916 (15) hold WNS   0.042 TNS     0.000 (0) cells 190663 violations 0 antennas 0 changed 597
+
+The detailed route took 37 minutes and ended with no violation and no antenna net, against 18 passes and 1 h 50 min in run 3. The ECO removed 46 chained rebuffer cells, enlarged or buffered 123 of 156 slow drivers, put delay cells ahead of 8 link output pads (``link0_tx_frame`` from -0.005 to +0.141 ns by its estimate), changed 597 cells and routed them clean. Its repair estimated setup at -0.048 ns, but on its own extraction at slow three arbiter endpoints missed, worst ``in_read[6]`` to ``header_drop_reason[1]`` at -0.339 ns (the other misses in the ``eco`` line are ``scan_en`` inputs under the flow's own 2 ns input delay, which sign-off does not use). That path ran through a ``sg13g2_dlygate4sd3_1`` hold cell of 0.68 ns at the register's output and a repaired gate whose new net was routed longer than its estimate.
+
+``make signoff`` went on to the sign-off command on this database, which gave setup -0.249 ns in ``func`` and ``mbist`` at slow on the same path (2 of 18,978 endpoints) and passed every other check that had ended when it was read (lock, design, size, structure, bench, equiv, crossings, antenna, placement, coverage, parasitics, electrical, corners, grid, macros, constrained, exceptions, clocks, sdc, routing, gatesim, power, ir, rtl, mutants and lvs; the hold items of slack passed too). Its ``make`` was stopped by a mistaken command at about 03:05 UTC while the sign-off command went on, so the project's own checks did not run, and the command's ``drc`` check was stopped unfinished at 03:47, once later runs had superseded this one.
+
+Run 5
+-----
+
+A second ECO round (commit 507ba6e, ``flow/eco2.tcl``) repairs on the first round's extraction: it enlarges slow drivers, makes each hold delay cell on a path that misses setup smaller while the hold slack through it stays at 0.05 ns or more, and keeps the link outputs' hold. On run 4's database it turned both delay cells on the failing path into ``sg13g2_buf_2`` (hold slack through them +0.298 and +0.906 ns), and its repair estimated +0.074 ns; but its electrical repair had split ``key_word[29]`` for its fanout, which is over 8 only by its four antenna diodes (sign-off leaves diodes aside), with a ``sg13g2_buf_1`` that drove 0.25 pF once routed, and its extraction read -0.189 ns on that net's paths. This first try, on a clone of 507ba6e whose build folder was a copy of run 4's, was stopped in its sign-off. The round now resizes only, with no electrical repair and no setup buffering (commit 0ee8173).
+
+The same clone, moved to commit 0ee8173, ran ``make signoff THREADS=8`` again at 03:05 UTC; only the second round and the stages after it ran:
+
+.. code-block:: text
+
+   eco2_input setup WNS  -0.339 TNS    -0.916 (15) hold WNS   0.042 TNS     0.000 (0) cells 53229
+   eco2_repair setup WNS   0.074 TNS     0.000 (0) hold WNS   0.050 TNS     0.000 (0) cells 53238
+   eco2       setup WNS   0.011 TNS     0.000 (0) hold WNS   0.050 TNS     0.000 (0) cells 190669 violations 0 antennas 0 changed 26
+
+The round gave back the same two delay cells, enlarged 4 slow drivers and buffered 4, added delay cells ahead of the pads of ``link0_tx_frame`` and ``link0_tx_data[1]`` (whose hold had fallen under 0.1 ns on the first round's extraction), changed 26 cells and routed them clean. Its extraction at slow agreed with its repair's estimate within 0.063 ns. In the sign-off command's slack check every setup and hold item passed, and the check failed only because ``signoff/pending`` still held the slack row, under which nothing failed any more (``nothing fails under the pending row fowey:slack: remove the row``). Commit 94c10f1 removes the row. The command's other 28 checks passed, ``drc`` in 66 minutes. Of the project's checks that ``make signoff`` runs after the command, ``make clock-report`` failed (run 6 below), and the scan shift, the four-state simulations of the RTL and the final netlist, the floorplan check, the MBIST fault case, the IR report, the utilization report and the production test program (``make atpg`` and ``make atpg-sim``) passed. ``make handoff`` and ``make handoff-check`` on this build passed.
+
+
+Run 6
+-----
+
+A clean clone of commit 94c10f1 ran ``make signoff THREADS=8`` from an empty build folder at 03:29 UTC on 2026-12-25. Every stage gave the figures of the runs above to the last digit, and its final netlist, DEF and database were the same to the byte as run 5's:
+
+.. code-block:: text
+
+   cts        setup WNS   0.003 TNS     0.000 (0) hold WNS   0.049 TNS     0.000 (0) cells 48155
+   grt_repair setup WNS  -0.542 TNS    -7.355 (64) hold WNS   0.041 TNS     0.000 (0) cells 52847 antennas 9 electrical 4
+   route      setup WNS  -0.642 TNS   -11.547 (68) hold WNS  -0.250 TNS    -4.006 (45) cells 190675 violations 0 antennas 0
+   eco        setup WNS  -0.339 TNS    -0.916 (15) hold WNS   0.042 TNS     0.000 (0) cells 190663 violations 0 antennas 0 changed 597
+   eco2       setup WNS   0.011 TNS     0.000 (0) hold WNS   0.050 TNS     0.000 (0) cells 190669 violations 0 antennas 0 changed 26
+
+The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks passed (``drc`` in 61 minutes) and wrote its figures to runs/signoff.csv: setup +0.111 ns in ``func`` and ``mbist`` at slow (``in_read[5]`` to ``bucket[0]`` in the arbiter), hold +0.075 ns at fast, the link outputs' hold +0.115 ns at fast (``link5_tx_frame``), 33,191 cells after synthesis, 40.9 mW in the power virus's window and 4.62 m of wire. Beside it ``make atpg`` gave 99.57% stuck-at test coverage with 1,903 patterns and ``make atpg-sim`` passed. After it the scan shift (12 chains), the four-state simulations of the RTL and the final netlist, the floorplan check, the MBIST fault case, the utilization report (56.4%) and the IR report (2.98 mV on VDD at (1342, 1258) um and 2.54 mV on VSS at (1326, 900) um at 1.25 times the workload's power; maps runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png) passed, and ``make clock-report`` failed, so ``make signoff`` ended with an error at 06:07 UTC, 2 h 38 min after it began. ``make layout-picture`` on its GDS wrote runs/layout.png.
+
+The core clock misses the specification's insertion and skew on the routed design. ``make clock-report`` on the databases of run 5's build (whose stages up to the route are run 4's) read, at slow:
+
+.. code-block:: text
+
+   database                        insertion  earliest  skew
+   6_cts.odb (placement estimate)   3.084 ns   2.904 ns  0.180 ns
+   7_grt_repair.odb (estimate)      3.084 ns   2.903 ns  0.181 ns
+   8_route.odb (extracted)          3.737 ns   2.664 ns  1.072 ns
+   final.odb (extracted)            3.749 ns   2.667 ns  1.082 ns
+
+The tree is balanced on the placement estimate and comes apart once routed. Of 5,475 core clock pins, 39 arrive more than 0.6 ns after the earliest, all under leaves fed by ``clock_leaf_868``, the buffer after the arbiter's word clock gate at (1108, 1797) um. That one net runs to six branch buffers from (585, 1382) to (982, 701) um, on both sides of the SRAM block, and extraction gives it 0.766 pF of wire. Its way from the driver to the branch below the block passes round the SRAMs or through the corridor, which the placement estimate that balanced the tree does not see. The branch to ``clock_leaf_858`` takes about 0.8 ns of wire delay. Sign-off's own clock checks passed, since they measure slew and the spread of the port registers, and its ``clock_skew_ns`` figure read 1.040 ns. The setup paths into the late registers are met with the help of that late clock (``in_read`` to ``header_drop_reason`` in the arbiter), so shortening the branch will move setup there. The clock miss is open.

@@ -28,7 +28,7 @@ Every stage ran from nothing. The build took 3 h 55 min to GDS at the flow's fix
    * - final database and GDS with seal ring and fill
      - 10
 
-The flow is deterministic at these thread counts. The global route repair stage ended at -0.928 ns setup (TNS -14.030 ns) and +0.050 ns hold on the flow's estimate, and the ECO changed 554 cells and ended at -0.030 ns setup and +0.043 ns hold on its own extraction, the figures of eco 8. The GDS, the pin table (``make pins`` rewrote doc/pins.rst unchanged) and the layout picture (``make layout-picture`` wrote a file identical to runs/layout.png) match eco 8's.
+The flow is deterministic at these thread counts. The global route repair stage ended at -0.928 ns setup (TNS -14.030 ns) and +0.050 ns hold on the flow's estimate, and the ECO changed 554 cells and ended at -0.030 ns setup and +0.043 ns hold on its own extraction, the figures of eco 8. The GDS, the pin table (``make pins`` rewrote doc/pins.rst unchanged) and the layout picture (``make layout-picture`` wrote a file identical to runs/layout_release.png) match eco 8's.
 
 Sign-off
 --------

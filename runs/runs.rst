@@ -510,3 +510,39 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 1 (route stage)
      - not measured
      - Relayout after the emergency routing and link hold repairs (Run 3)
+   * - relayout channel trials
+     - three placements of the counter RTL to the global route repair: channels at half their rows with target density 0.60, density 0.55 alone, and both
+     - -0.525, stopped (99 overflowed cells), -0.542 (global route repair)
+     - -17.4, not read, -7.4
+     - -0.060, not read, +0.041
+     - 0, 99, 0
+     - not run
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Channel placement trials)
+   * - relayout run 4
+     - clone of ac8d109 (counter add, channel placement, link output delay cells), ``make signoff THREADS=8``: route clean in 37 minutes, one ECO round, sign-off setup -0.249 ns on two arbiter endpoints
+     - -0.249 (sign-off)
+     - -0.486 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (route); sign-off ``drc`` stopped unfinished
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Run 4)
+   * - relayout run 5
+     - clone with run 4's build: second ECO round at 507ba6e (extraction -0.189 ns, stopped), then at 0ee8173 by sizing alone; sign-off failed only on the pending slack row, which nothing failed under
+     - +0.111 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (sign-off ``drc`` passed)
+     - 56.4%
+     - Relayout after the emergency routing and link hold repairs (Run 5)
+   * - relayout run 6
+     - clean clone of 94c10f1, ``make signoff THREADS=8`` from an empty build folder: SIGNOFF PASS; ``make clock-report`` fails (core clock insertion 3.749 ns, skew 1.082 ns)
+     - +0.111 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 56.4%
+     - Relayout after the emergency routing and link hold repairs (Run 6)
