@@ -260,10 +260,9 @@ puts "hold delay given back: [dict size $delay_cells] delay cells on failing pat
 
 # REPAIR
 # Setup by sizing alone, then hold. A net that this round creates is routed with no later repair, and its placement
-# estimate can be far short of its route: in run 4 this round's electrical repair split a net over its fanout limit,
-# where the flow counts antenna diodes as loads and sign-off does not, with a sg13g2_buf_1 that drove 0.25 pF once
-# routed and missed setup by 0.189 ns. So no electrical repair and no setup buffering run here; the slow drivers
-# above and the first round's repair keep the electrical limits.
+# estimate can be far short of its route. Electrical repair would also split nets whose fanout is over the limit only
+# by their antenna diodes, which the flow counts as loads and sign-off does not. So no electrical repair and no setup
+# buffering run here; the slow drivers above and the first round's repair keep the electrical limits.
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -repair_tns 100 -max_passes 1000 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
