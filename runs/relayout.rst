@@ -142,7 +142,7 @@ A clean clone of commit 94c10f1 ran ``make signoff THREADS=8`` from an empty bui
    eco        setup WNS  -0.339 TNS    -0.916 (15) hold WNS   0.042 TNS     0.000 (0) cells 190663 violations 0 antennas 0 changed 597
    eco2       setup WNS   0.011 TNS     0.000 (0) hold WNS   0.050 TNS     0.000 (0) cells 190669 violations 0 antennas 0 changed 26
 
-The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks passed (``drc`` in 61 minutes) and wrote its figures to runs/signoff.csv: setup +0.111 ns in ``func`` and ``mbist`` at slow (``in_read[5]`` to ``bucket[0]`` in the arbiter), hold +0.075 ns at fast, the link outputs' hold +0.115 ns at fast (``link5_tx_frame``), 33,191 cells after synthesis, 40.9 mW in the power virus's window and 4.62 m of wire. Beside it ``make atpg`` gave 99.57% stuck-at test coverage with 1,903 patterns and ``make atpg-sim`` passed. After it the scan shift (12 chains), the four-state simulations of the RTL and the final netlist, the floorplan check, the MBIST fault case, the utilization report (56.4%) and the IR report (2.98 mV on VDD at (1342, 1258) um and 2.54 mV on VSS at (1326, 900) um at 1.25 times the workload's power; maps runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png) passed, and ``make clock-report`` failed, so ``make signoff`` ended with an error at 06:07 UTC, 2 h 38 min after it began. ``make layout-picture`` on its GDS wrote runs/layout.png.
+The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks passed (``drc`` in 61 minutes) and wrote its figures to runs/signoff.csv: setup +0.111 ns in ``func`` and ``mbist`` at slow (``in_read[5]`` to ``bucket[0]`` in the arbiter), hold +0.075 ns at fast, the link outputs' hold +0.115 ns at fast (``link5_tx_frame``), 33,191 cells after synthesis, 40.9 mW in the power virus's window and 4.62 m of wire. Beside it ``make atpg`` gave 99.57% stuck-at test coverage with 1,903 patterns and ``make atpg-sim`` passed. After it the scan shift (12 chains), the four-state simulations of the RTL and the final netlist, the floorplan check, the MBIST fault case, the utilization report (56.4%) and the IR report (2.98 mV on VDD at (1342, 1258) um and 2.54 mV on VSS at (1326, 900) um at 1.25 times the workload's power; maps runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png) passed, and ``make clock-report`` failed, so ``make signoff`` ended with an error at 06:07 UTC, 2 h 38 min after it began. ``make layout-picture`` on its GDS wrote runs/layout.png. Commit d07a860 then changed only comments in ``flow/eco2.tcl``; ``make gds`` on run 6's build at that commit ran the second round again, which wrote the same database to the byte, so the final database, netlist, DEF and GDS were not built again.
 
 The core clock misses the specification's insertion and skew on the routed design. ``make clock-report`` on the databases of run 5's build (whose stages up to the route are run 4's) read, at slow:
 
