@@ -194,6 +194,45 @@ proc move_sinks {clock regions nets} {
 }
 
 # CLOCK GATES
+# A core gate whose registers lie in several regions gets a copy for each region but its largest one, clocked from
+# that region's tap and sharing the gate's enable and test inputs. A gated branch from one region to another routes
+# round the SRAM block, which the placement estimate does not see: below the arbiter's word gate such a branch came
+# out 0.8 ns late once routed.
+set core_root [clock_root core_clk]
+set copied_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *gcp* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] ne $core_root} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend loads [region_of {*}[location $iterm] {south west north east channel0 channel1 channel2}] $iterm
+    }
+  }
+  if {[dict size $loads] < 2} continue
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {region iterms} $loads {llength $iterms}]] 0]
+  dict for {region iterms} $loads {
+    if {$region eq $largest} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [$copy getName]_gclk]
+    $net setSigType [$gated getSigType]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copied_gates
+  }
+}
+puts "clock gates copied into further regions: $copied_gates"
+
 # Placement leaves a gate near its enable logic, up to a millimetre from its registers: a slot's DOUT gate sat in the
 # east band with its registers in a channel, and 0.45 ns of leaf wire followed it. Each gate moves to the median of
 # its loads, so that the long wire is its enable, which timing repair sees, and the gate joins its registers' tap.
@@ -223,7 +262,6 @@ detailed_placement
 # CORE CLOCK TRUNK
 # Up the west band from a root in the southwest corner, into the middle channel and through it to the east band.
 # The south band branches off at the root, the other channels and the north band off the west band.
-set core_root [clock_root core_clk]
 set core_regions [regions_of $core_root {south west north east channel0 channel1 channel2}]
 proc tap_x {regions region} { return [lindex [dict get $regions $region] 0] }
 proc tap_y {regions region} { return [lindex [dict get $regions $region] 1] }
