@@ -182,9 +182,12 @@ foreach name [lsort -unique [concat $merged $violation_nets]] {
 
 # SLOW DRIVERS
 # The first round's rule (outputs slower than 1.5 ns at slow, or over 0.5 ns at an SRAM input), applied to the
-# routed wires: a driving buffer of strength 1 or 2 becomes sg13g2_buf_4 and one of strength 4 becomes sg13g2_buf_8;
-# any other driver gets a sg13g2_buf_4 at its output. Pad, clock and delay cells keep their drivers.
-set slow_drivers {}
+# routed wires, and outputs slower than 0.8 ns on a path that misses setup at slow: a driving buffer of strength 1 or 2
+# becomes sg13g2_buf_4 and one of strength 4 becomes sg13g2_buf_8; any other driver gets a sg13g2_buf_4 at its
+# output. Sizing alone cannot mend a single-strength gate such as sg13g2_a221oi_1 on a long wire, which took 1.2 ns
+# on the arbiter's header path once its registers' clock was balanced. Pad and clock cells keep their drivers, and a
+# delay cell keeps its own unless it is slow at an SRAM input.
+set slow_drivers [dict create]
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= 0.3} continue
@@ -196,16 +199,30 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     }
   }
   if {$slew > 1.5 || $sram_slow} {
-    lappend slow_drivers $pin
+    dict set slow_drivers [get_full_name $pin] $sram_slow
+  }
+}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.8
+        && ![dict exists $slow_drivers [get_full_name $pin]]} {
+      dict set slow_drivers [get_full_name $pin] 0
+    }
   }
 }
 set enlarged 0
 set inserted 0
 set micron [$block getDbUnitsPerMicron]
-foreach pin $slow_drivers {
+dict for {name sram_slow} $slow_drivers {
+  set pin [get_pins $name]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isPad] || [string match clock_* [$inst getName]] || [string match sg13g2_dlygate* $master]} {
+  if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] || [string match clock_* [$inst getName]]} {
+    continue
+  }
+  if {[string match sg13g2_dlygate* $master] && !$sram_slow} {
     continue
   }
   if {[regexp {^sg13g2_buf_[12]$} $master]} {
@@ -221,7 +238,38 @@ foreach pin $slow_drivers {
       -net_name eco2_drive_net_$inserted -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   }
 }
-puts "slow drivers: [llength $slow_drivers] found, $enlarged buffers enlarged, $inserted buffers inserted"
+puts "slow drivers: [dict size $slow_drivers] found, $enlarged buffers enlarged, $inserted buffers inserted"
+
+# SRAM OUTPUTS
+# An SRAM output whose net is within 5% of the SRAMs' capacitance limit (0.064 pF for every output, at every corner)
+# drives it through a sg13g2_buf_4 beside its pin. Repair on the estimate leaves such a net where its register lies
+# in a band beside the block.
+set sram_buffers 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [sta::Net_capacitance $net [sta::cmd_scene] max] <= 0.95 * 0.064e-12} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  incr sram_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco2_sram_out_$sram_buffers \
+    -net_name eco2_sram_out_net_$sram_buffers -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+puts "SRAM outputs over their capacitance limit: $sram_buffers buffered"
+
+# CLOCK PINS
+# A flop's clock pin slower than 0.18 ns at slow, about 140 ps at typical against the specification's 150 ps, gets a
+# sg13g2_buf_4 of its own beside it, driven from its leaf net. A leaf group in a channel can span the block's width.
+# The limit holds flops only, and the SRAMs' clock pins keep their nets.
+set clock_buffers 0
+foreach pin [get_pins [all_registers -clock_pins]] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] <= 0.18} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  incr clock_buffers
+  puts [format "clock pin %s: %.3f ns at slow" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name clock_eco2_$clock_buffers \
+    -net_name clock_eco2_net_$clock_buffers -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+puts "clock pins over 0.18 ns at slow: $clock_buffers buffered"
 
 # HOLD DELAY ON PATHS THAT MISS SETUP
 # Hold repair puts delay cells where a register's output also reaches a near register, and setup repair never
