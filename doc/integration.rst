@@ -3,7 +3,7 @@ Fowey-MCR integration notes
 
 Fowey-MCR is a multicast spike router built as one flat chip, pads included, on a 2,520 um square die with a ring of 75 pads. On the board it sits beside a 16-core processor chip on its local port and links to six neighbours, each link a two-bit data bus and a frame pin in each direction. A host reaches its registers over SPI. These notes cover what a board designer and a chip integrator need beyond the Fowey-MCR interface note, which defines the pins, packets, protocols and registers, and the Fowey-MCR pins table, which gives every pad with its position, function in each mode and board timing.
 
-These notes describe the design at this commit, which is release 1.1's with two repairs: emergency routing keeps a dead link's traffic on its detour, and the link outputs hold for 2 ns after the clock edge. Its new layout gave SIGNOFF PASS (run record "Relayout after the emergency routing and link hold repairs", run 6), but its core clock misses the specification's insertion and skew on the routed design (3.749 ns and 1.082 ns at slow, against 3.5 ns and 0.6 ns), so it is not ready for hand-off. Release 1.1, commit ec62873, was signed off by ``make signoff`` from a clean checkout with its production test program (run record "Release 1.1"), and the layout figures in these notes are release 1.1's or release 1.0's where they say so. Release 1.1 adds the test program (section Production test) to release 1.0, commit a51976f (run record "Release 1.0"). What is open is listed under Sign-off status.
+These notes describe the design at this commit, which is release 1.1's with two repairs: emergency routing keeps a dead link's traffic on its detour, and the link outputs hold for 2 ns after the clock edge. Its new layout gave SIGNOFF PASS, and every check of the project passed in the same run, the core clock's insertion and skew among them (2.973 ns and 0.480 ns at slow, against 3.5 ns and 0.6 ns; run record "Relayout after the emergency routing and link hold repairs", run 8). Release 1.1, commit ec62873, was signed off by ``make signoff`` from a clean checkout with its production test program (run record "Release 1.1"), and the layout figures in these notes are release 1.1's or release 1.0's where they say so. Release 1.1 adds the test program (section Production test) to release 1.0, commit a51976f (run record "Release 1.0"). What is open is listed under Sign-off status.
 
 Release 1.2, a base-layer revision of release 1.1's design, was not signed off and is not continued (run record "Release 1.2 run"). Its steps run at commit c5e1470.
 
@@ -338,7 +338,7 @@ The program of release 1.1 (run records "Production test" and "Release 1.1") has
 Sign-off status
 ---------------
 
-The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` of the relayout on a clean checkout (run 6 of the run record "Relayout after the emergency routing and link hold repairs") gave SIGNOFF PASS at level ``fowey``, and every project check but the clock report passed in the same run:
+The README's Status section and the pending list of the sign-off configuration (``signoff/pending``) hold the current state. ``make signoff`` of the relayout on a clean checkout (run 8 of the run record "Relayout after the emergency routing and link hold repairs") gave SIGNOFF PASS at level ``fowey``, and every project check passed in the same run:
 
 .. list-table::
    :header-rows: 1
@@ -347,29 +347,28 @@ The README's Status section and the pending list of the sign-off configuration (
      - Figure
      - Effect for integration
    * - setup
-     - +0.111 ns at slow in func and mbist
+     - +0.135 ns at slow in func and mbist
      - the core clock is met at 140 MHz in every corner
    * - hold
-     - +0.075 ns, met in every mode at every corner; the link outputs hold +0.115 ns past the 2 ns that a Fowey neighbour needs
+     - +0.069 ns, met in every mode at every corner; the link outputs hold +0.116 ns past the 2 ns that a Fowey neighbour needs
      - none
    * - slew and capacitance
      - no pin over its limit
      - none
    * - core clock tree
-     - insertion 3.749 ns against 3.5 ns, skew 1.082 ns against 0.6 ns: **missed**
-     - internal to the chip, since the IO budgets count from the pad and the port registers' spread is met (sign-off clocks check); the design is not ready for hand-off until it is mended
+     - insertion 2.973 ns against 3.5 ns, skew 0.480 ns against 0.6 ns, clock pin slew 144.8 ps at typical against 150 ps
+     - none
    * - DRC and LVS
      - pass (DRC with the kit's extra rules, LVS 24 of 24)
      - none
    * - stuck-at test coverage
-     - 99.57% with 1,903 patterns on the relayout's final netlist, every pattern passing through the pads in simulation
+     - 99.56% with 1,931 patterns on the relayout's final netlist, every pattern passing through the pads in simulation
      - the tester program of section Production test
 
-Release 1.1 (commit ec62873), whose figures the sections above quote where they name it, was signed off by ``make signoff`` on a clean checkout with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"). The hand-off views were built from release 1.0's final database and read back by ``make handoff-check`` (pass). For the relayout they were built from run 5's final database, the same to the byte as run 6's, and ``make handoff-check`` passed on them.
+Release 1.1 (commit ec62873), whose figures the sections above quote where they name it, was signed off by ``make signoff`` on a clean checkout with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"). The hand-off views were built from release 1.0's final database and read back by ``make handoff-check`` (pass). For the relayout they were built from run 8's final database, and ``make handoff-check`` passed on them.
 
 Open now:
 
-- The core clock's insertion and skew on the routed design, above. The arbiter's word clock gate feeds one leaf net with branches on both sides of the SRAM block, which the tree builder balanced on the placement estimate.
-- The production test program has stuck-at patterns only; at-speed (transition) patterns are not part of it, so delay faults are not tested. The section Production test describes release 1.1's program; for the relayout's netlist ``make atpg`` gave 1,903 patterns and 99.57% test coverage, and ``make atpg-sim`` passed (run 6). No pattern file has run on a tester.
+- The production test program has stuck-at patterns only; at-speed (transition) patterns are not part of it, so delay faults are not tested. The section Production test describes release 1.1's program; for the relayout's netlist ``make atpg`` gave 1,931 patterns and 99.56% test coverage, and ``make atpg-sim`` passed (run 8). No pattern file has run on a tester.
 - Mutants 90 and 103 of sign-off's mutation check survive, within its bars, and are proved equivalent in functional use (run record "Mutant survivors"). Mutant 20 of release 1.1 was a line of the counters' old saturating add and no longer exists.
 - No request can reach the core in the first core cycle after the router reset ends, so the bench's access after that reset is made at the earliest time the pins allow. The item stands in ``signoff/pending``.

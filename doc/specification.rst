@@ -286,7 +286,7 @@ The SRAMs close Metal1 to Metal3 and leave no upright track on Metal4 across a s
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script, with large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points. The ``core_clk`` trunk reaches the three channels and the bands around the block, and the ``link_clk`` trunk the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. Each clock gate is placed at the median of its registers, so its branch is short and the long wire, if any, carries its enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns. On the routed and extracted final database of release 1.0 the latest register is at 3.206 ns and the skew is 0.521 ns at slow (``make clock-report``, record "Release 1.0").
+The clock pads are at the southwest corner, and the loads of ``core_clk`` are spread over the SRAM channels up to 3.5 mm of route away. A stock tree at 200 um buffer spacing reaches about 3.8 ns at the far loads, over the 3.5 ns insertion limit. The trunks are therefore placed by script, with large buffers at most 1.05 mm apart on Metal4 and Metal5 from the pad to tap points. The ``core_clk`` trunk reaches the three channels and the bands around the block, and the ``link_clk`` trunk the four edges. Below each tap and each clock gate the flow builds the leaf levels itself, with a fanout of at most 8, split by region so that no leaf net crosses an SRAM strip. A ``core_clk`` gate whose registers lie in several regions is copied into each further region, and the region's tap clocks the copy, because a gated branch from one region to another routes round the block, which the placement estimate does not see (run 6 of the record "Relayout after the emergency routing and link hold repairs"). Each gate and copy is placed at the median of its registers, so its branch is short and the long wires carry the enable. Branches are then balanced with delay cells to the latest one. The ``core_clk`` budget was 0.2 ns in the pad, about 1.0 ns of trunk and about 1.2 ns of leaves, about 2.4 ns. As built, the pad takes about 0.5 ns with its input, the trunk to the farthest tap about 1.3 ns and a gated leaf branch about 1.2 ns, 2.985 ns at the latest register on the calibrated placement estimate (record "Core clock insertion and skew"), against the 3.5 ns limit, with skew within 0.6 ns. On the routed and extracted final database of the relayout the latest register is at 2.973 ns and the skew is 0.480 ns at slow (``make clock-report``, run 8 of the same record), against 3.206 ns and 0.521 ns in release 1.0 (record "Release 1.0").
 
 Power grid
 ~~~~~~~~~~

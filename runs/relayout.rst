@@ -6,7 +6,7 @@ Two faults changed what is laid out, so the design was laid out again with relea
 - Emergency routing dropped every copy marked 00 for a blocked link once that link's timer had passed ``wait1 + wait2``, however free the next link was, so a link that failed for good lost its traffic after less than a microsecond at the reset waits. Output control now diverts such a copy whenever the timer is at or past ``wait1``, and only the next link's timer can drop it (``rtl/fowey_output_control.sv``, commit 4c84e2b). The bench case ``dead_link`` (commit 4386e8d) holds link 2 full past ``wait1 + wait2`` and expects six copies on link 3 marked 01 and ``DIVERT_COUNT`` at 6, then four timeouts with link 3 full too. On the old rule it fails at its first check (``0 diverted copies seen, expected at least 6``), and every other bench run passes on both rules.
 - The link outputs had a minimum output delay of 0 ns, though they feed a Fowey neighbour's link inputs, which need 2 ns of hold. ``constraints/func.sdc`` and ``constraints/mbist.sdc`` now set ``-min -2.0`` on ``link*_tx_*``, which the flow's hold repair meets at the fast corner.
 
-The ECO also routes afresh the signal nets that the route stage leaves with violations (commit c111de0). Runs 1 to 3 used release 1.1's flow steps otherwise. For runs 4 to 6 the counters' add, the placement of the SRAM channels, the link outputs' delay cells and a second ECO round changed, as their sections say.
+The ECO also routes afresh the signal nets that the route stage leaves with violations (commit c111de0). Runs 1 to 3 used release 1.1's flow steps otherwise. For runs 4 to 6 the counters' add, the placement of the SRAM channels, the link outputs' delay cells and a second ECO round changed, and for runs 7 and 8 the clock gates of the tree and the second round's buffers, as their sections say.
 
 Run 1
 -----
@@ -142,7 +142,7 @@ A clean clone of commit 94c10f1 ran ``make signoff THREADS=8`` from an empty bui
    eco        setup WNS  -0.339 TNS    -0.916 (15) hold WNS   0.042 TNS     0.000 (0) cells 190663 violations 0 antennas 0 changed 597
    eco2       setup WNS   0.011 TNS     0.000 (0) hold WNS   0.050 TNS     0.000 (0) cells 190669 violations 0 antennas 0 changed 26
 
-The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks passed (``drc`` in 61 minutes) and wrote its figures to runs/signoff.csv: setup +0.111 ns in ``func`` and ``mbist`` at slow (``in_read[5]`` to ``bucket[0]`` in the arbiter), hold +0.075 ns at fast, the link outputs' hold +0.115 ns at fast (``link5_tx_frame``), 33,191 cells after synthesis, 40.9 mW in the power virus's window and 4.62 m of wire. Beside it ``make atpg`` gave 99.57% stuck-at test coverage with 1,903 patterns and ``make atpg-sim`` passed. After it the scan shift (12 chains), the four-state simulations of the RTL and the final netlist, the floorplan check, the MBIST fault case, the utilization report (56.4%) and the IR report (2.98 mV on VDD at (1342, 1258) um and 2.54 mV on VSS at (1326, 900) um at 1.25 times the workload's power; maps runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png) passed, and ``make clock-report`` failed, so ``make signoff`` ended with an error at 06:07 UTC, 2 h 38 min after it began. ``make layout-picture`` on its GDS wrote runs/layout.png. Commit d07a860 then changed only comments in ``flow/eco2.tcl``; ``make gds`` on run 6's build at that commit ran the second round again, which wrote the same database to the byte, so the final database, netlist, DEF and GDS were not built again.
+The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks passed (``drc`` in 61 minutes) and wrote its figures to runs/signoff.csv: setup +0.111 ns in ``func`` and ``mbist`` at slow (``in_read[5]`` to ``bucket[0]`` in the arbiter), hold +0.075 ns at fast, the link outputs' hold +0.115 ns at fast (``link5_tx_frame``), 33,191 cells after synthesis, 40.9 mW in the power virus's window and 4.62 m of wire. Beside it ``make atpg`` gave 99.57% stuck-at test coverage with 1,903 patterns and ``make atpg-sim`` passed. After it the scan shift (12 chains), the four-state simulations of the RTL and the final netlist, the floorplan check, the MBIST fault case, the utilization report (56.4%) and the IR report (2.98 mV on VDD at (1342, 1258) um and 2.54 mV on VSS at (1326, 900) um at 1.25 times the workload's power; maps since replaced by run 8's) passed, and ``make clock-report`` failed, so ``make signoff`` ended with an error at 06:07 UTC, 2 h 38 min after it began. ``make layout-picture`` on its GDS wrote the README's picture, which run 8's has since replaced, as its IR maps have replaced run 6's. Commit d07a860 then changed only comments in ``flow/eco2.tcl``; ``make gds`` on run 6's build at that commit ran the second round again, which wrote the same database to the byte, so the final database, netlist, DEF and GDS were not built again.
 
 The core clock misses the specification's insertion and skew on the routed design. ``make clock-report`` on the databases of run 5's build (whose stages up to the route are run 4's) read, at slow:
 
@@ -154,4 +154,103 @@ The core clock misses the specification's insertion and skew on the routed desig
    8_route.odb (extracted)          3.737 ns   2.664 ns  1.072 ns
    final.odb (extracted)            3.749 ns   2.667 ns  1.082 ns
 
-The tree is balanced on the placement estimate and comes apart once routed. Of 5,475 core clock pins, 39 arrive more than 0.6 ns after the earliest, all under leaves fed by ``clock_leaf_868``, the buffer after the arbiter's word clock gate at (1108, 1797) um. That one net runs to six branch buffers from (585, 1382) to (982, 701) um, on both sides of the SRAM block, and extraction gives it 0.766 pF of wire. Its way from the driver to the branch below the block passes round the SRAMs or through the corridor, which the placement estimate that balanced the tree does not see. The branch to ``clock_leaf_858`` takes about 0.8 ns of wire delay. Sign-off's own clock checks passed, since they measure slew and the spread of the port registers, and its ``clock_skew_ns`` figure read 1.040 ns. The setup paths into the late registers are met with the help of that late clock (``in_read`` to ``header_drop_reason`` in the arbiter), so shortening the branch will move setup there. The clock miss is open.
+The tree is balanced on the placement estimate and comes apart once routed. Of 5,475 core clock pins, 39 arrive more than 0.6 ns after the earliest, all under leaves fed by ``clock_leaf_868``, the buffer after the arbiter's word clock gate at (1108, 1797) um. That one net runs to six branch buffers from (585, 1382) to (982, 701) um, on both sides of the SRAM block, and extraction gives it 0.766 pF of wire. Its way from the driver to the branch below the block passes round the SRAMs or through the corridor, which the placement estimate that balanced the tree does not see. The branch to ``clock_leaf_858`` takes about 0.8 ns of wire delay. Sign-off's own clock checks passed, since they measure slew and the spread of the port registers, and its ``clock_skew_ns`` figure read 1.040 ns. The setup paths into the late registers are met with the help of that late clock (``in_read`` to ``header_drop_reason`` in the arbiter), so shortening the branch will move setup there. Runs 7 and 8 mend the miss.
+
+
+Run 7
+-----
+
+Commit 1abd890 copies a ``core_clk`` gate into each region that holds some of its registers, other than the region that holds most of them, and clocks each copy from that region's tap, so that no gated branch runs from one region to another. The copies share the gate's enable and test inputs. On run 6's scan-stitched database, 30 gates got 57 copies. The arbiter's word gate, whose 85 registers lay in six of the seven regions, got five. The leaf trees then had their latest register at 2.944 ns on the placement estimate, against 3.160 ns in run 6.
+
+The placement estimate does not see a branch go round the block, so it could not judge the change. An ad hoc timing session with the parasitics of the global routes (not part of the flow) read ``core_clk`` at every register clock pin:
+
+.. code-block:: text
+
+   global route of    earliest   latest    skew
+   run 6 (7_grt_repair)  2.966 ns  4.352 ns  1.386 ns   latest: u_arbiter.port[0], packet[69], bucket[5]
+   run 7 (7_grt)         2.685 ns  3.084 ns  0.399 ns   latest: port[6] output FIFO entries
+
+Run 7 ran in a clone of d572cde with the tree script of 1abd890 in its work tree, in a build folder that began as a copy of run 6's stages up to scan stitching, which have the same inputs. ``make`` built the tree and the global route stages from 07:03 UTC on 2026-12-25, the clone was moved to commit 1abd890, which holds the same script, and ``make signoff THREADS=8`` went on from the detailed route:
+
+.. code-block:: text
+
+   cts        setup WNS   0.000 TNS     0.000 (0) hold WNS   0.051 TNS     0.000 (0) cells 48079
+   grt_repair setup WNS  -0.032 TNS    -0.099 (5) hold WNS   0.050 TNS     0.000 (0) cells 52586 antennas 10 electrical 4
+   route      setup WNS  -0.500 TNS    -2.235 (12) hold WNS  -0.118 TNS    -0.933 (18) cells 190315 violations 0 antennas 0
+   eco_input  setup WNS  -0.228 TNS    -1.253 (10) hold WNS  -0.040 TNS    -0.103 (7) cells 52766
+   eco        setup WNS  -0.479 TNS    -1.577 (17) hold WNS   0.051 TNS     0.000 (0) cells 190315 violations 0 antennas 0 changed 488
+   eco2       setup WNS  -0.303 TNS    -0.303 (1) hold WNS   0.051 TNS     0.000 (0) cells 190321 violations 0 antennas 0 changed 26
+
+The global route repair ended 0.51 ns better than run 6's, and the detailed route was clean in 31 minutes. The arbiter's header registers no longer took their clock 0.8 ns late, and the path from ``in_read`` to ``header_drop_reason`` had lost the margin that the late clock gave it, while it no longer needed hold delay cells such as the 1.2 ns one that run 6 had on the path from ``in_read[5]`` to ``bucket[0]``. ``make clock-report`` on the final database passed with insertion 2.902 ns and skew 0.403 ns. The sign-off command failed three checks and was stopped before its ``drc`` check ended:
+
+.. code-block:: text
+
+   FAIL  electrical   22 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_walk.slot[0].u_key.u_macro/A_DIN[59] 0.6063 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_walk.slot[3].u_key.u_macro/A_DOUT[10] 66.68 fF (at most 64)
+   FAIL  slack        55 of 57 items passed
+           fail setup/func/slow_1p08V_125C: -0.18501 ns (at least 0), u_core.u_arbiter.in_read[3]$_DFF_PN0_/Q to u_core.u_arbiter.header_drop_reason[0]$_SDFF_PP1_/D; 1 of 19035 endpoints miss, by 0.185 ns in all
+   FAIL  clocks       24 of 27 items passed
+           fail slew/func/typ_1p20V_25C: 152.44 ps (at most 150), u_core.u_arbiter.packet[8]$_DFF_P_/CLK; 1 of 8686 pins over
+
+The checks lock, design, size, structure, placement, antenna, crossings, bench, equiv, coverage, parasitics, corners, grid, macros, constrained, exceptions, sdc, gatesim, routing, power, ir, rtl and mutants passed, equiv among them with the copied gates proved as enables. Each miss had one cause on the routed wires:
+
+- On the setup path a ``sg13g2_a221oi_1`` drove 67 fF at 1.35 ns of slew (1.16 ns) and the ``sg13g2_nand2_2`` after it 170 fF at 1.0 ns (1.26 ns). Neither has a larger size, and the second round repairs by sizing alone.
+- The SRAM input was driven by a hold delay cell 125 um away, which the slow-driver rule of both rounds leaves alone.
+- The SRAM output fed a register in the west band 190 um from its pin.
+- The clock pin hung on a channel leaf net of 0.231 pF whose seven registers spread over 900 um of the middle channel.
+
+Commit 036b859 gives the second round three more rules: a ``sg13g2_buf_4`` after each gate slower than 0.8 ns on a path that misses setup at slow and after a delay cell slow at an SRAM input, one beside each SRAM output whose net is within 5% of the 0.064 pF limit, and one beside each flop clock pin slower than 0.18 ns at slow (the 152 ps pin read 0.196 ns at slow). On run 7's database, with the same rules, the round buffered 10 slow outputs and enlarged 6 buffers, buffered 3 SRAM outputs and 2 clock pins, and changed 43 cells, which routed clean:
+
+.. code-block:: text
+
+   eco2_repair setup WNS   0.053 TNS     0.000 (0) hold WNS   0.051 TNS     0.000 (0) cells 52924
+   eco2       setup WNS   0.029 TNS     0.000 (0) hold WNS   0.051 TNS     0.000 (0) cells 190337 violations 0 antennas 0 changed 43
+
+``signoff run --only slack,electrical,clocks,corners`` on that database passed all four checks, with setup +0.135 ns at slow, hold +0.069 ns at fast and a clock pin slew of 144.8 ps at typical, and ``make clock-report`` passed with insertion 2.973 ns and skew 0.480 ns. A first try that also buffered SRAM clock pins over 0.18 ns at slow was stopped, since sign-off holds only the flops' clock pins to the 150 ps limit.
+
+
+Run 8
+-----
+
+A clean clone of commit 1abd890 ran ``make signoff THREADS=8`` from an empty build folder at 07:17 UTC on 2026-12-25, beside run 7, and reached the GDS at 08:21. Its stage figures were run 7's to the last digit, its scan-stitched database was run 6's to the byte, and its routed and first-round databases were run 7's to the byte. Its ``make`` was stopped in the sign-off command at about 08:45, since it repeated run 7. The clone was then moved to commit 036b859, which changes only ``flow/eco2.tcl`` among the files that the stages read, and ran ``make signoff THREADS=8`` again at 08:48. The second round and the stages after it ran again, and wrote the same second-round and final databases to the byte as the trial on run 7's build:
+
+.. code-block:: text
+
+   eco2_repair setup WNS   0.053 TNS     0.000 (0) hold WNS   0.051 TNS     0.000 (0) cells 52924
+   eco2       setup WNS   0.029 TNS     0.000 (0) hold WNS   0.051 TNS     0.000 (0) cells 190337 violations 0 antennas 0 changed 43
+
+The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks passed (``drc`` in 55 minutes) and wrote its figures to runs/signoff.csv: setup +0.135 ns in ``func`` and ``mbist`` at slow (``slot[1].u_compare.key_word[4]`` to ``entry[1].route[20]`` in the walk), hold +0.069 ns at fast, the link outputs' hold +0.116 ns at fast (``link0_tx_frame``), a clock pin slew of 144.8 ps at typical, 33,191 cells after synthesis, 41.7 mW in the power virus's window and 4.63 m of wire. Beside it ``make atpg`` gave 99.56% stuck-at test coverage with 1,931 patterns and ``make atpg-sim`` passed. After it every check of the project passed:
+
+.. code-block:: text
+
+   clock-report     core_clk insertion 2.973 ns (limit 3.5), earliest 2.493 ns, skew 0.480 ns (limit 0.6)
+                    link_clk port registers 0.167 ns from their mean (limit 0.4)
+   scan-shift       12 chains
+   xcheck           RTL and final netlist
+   check-floorplan  PASS
+   mbist-fault      STATUS mbist_fail bit 11 set alone
+   ir-report        VDD 3.29 mV at (1344.5, 1258.7) um, VSS 2.55 mV at (1302.7, 892.1) um, at 1.25 times the workload's power
+   utilization      52,927 cells, 56.3%
+
+``make signoff`` ended without error at 10:05 UTC, 1 h 17 min after its second start. ``make layout-picture`` on its GDS wrote runs/layout.png, and the IR maps are runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png. ``make pins`` wrote doc/pins.rst unchanged, and ``make handoff`` and ``make handoff-check`` on the same build passed.
+
+.. list-table:: Core clock at slow, ``make clock-report`` on the extracted final database
+   :header-rows: 1
+
+   * - Run
+     - Insertion (ns)
+     - Earliest (ns)
+     - Skew (ns)
+     - Setup (ns, sign-off)
+   * - 6
+     - 3.749
+     - 2.667
+     - 1.082
+     - +0.111
+   * - 8
+     - 2.973
+     - 2.493
+     - 0.480
+     - +0.135
+

@@ -546,3 +546,30 @@ The table has one row for each run that decided something. Timing is setup in mo
      - 0 (sign-off ``drc``)
      - 56.4%
      - Relayout after the emergency routing and link hold repairs (Run 6)
+   * - relayout run 7
+     - clone of 1abd890 on run 6's scan-stitched database, ``make signoff THREADS=8``: sign-off failed slack, electrical and clocks, stopped before ``drc``; ``make clock-report`` passed (insertion 2.902 ns, skew 0.403 ns)
+     - -0.185 (sign-off)
+     - -0.185
+     - +0.051 (second ECO round)
+     - 0
+     - not run
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Run 7)
+   * - relayout run 7, second round trial
+     - the second ECO round with the rules of 036b859 on run 7's database; ``signoff run --only slack,electrical,clocks,corners`` passed; ``make clock-report`` passed (insertion 2.973 ns, skew 0.480 ns)
+     - +0.135 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+     - Relayout after the emergency routing and link hold repairs (Run 7)
+   * - relayout run 8
+     - clean clone of 1abd890, ``make signoff THREADS=8`` from an empty build folder to the GDS, then at 036b859 from the second ECO round: SIGNOFF PASS, and every check of the project passed (core clock insertion 2.973 ns, skew 0.480 ns)
+     - +0.135 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 56.3%
+     - Relayout after the emergency routing and link hold repairs (Run 8)
