@@ -365,7 +365,7 @@ The README's Status section and the pending list of the sign-off configuration (
      - 99.56% with 1,931 patterns on the relayout's final netlist, every pattern passing through the pads in simulation
      - the tester program of section Production test
 
-Release 1.1 (commit ec62873), whose figures the sections above quote where they name it, was signed off by ``make signoff`` on a clean checkout with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"). The hand-off views were built from release 1.0's final database and read back by ``make handoff-check`` (pass). For the relayout they were built from run 8's final database, and ``make handoff-check`` passed on them.
+Release 1.1 (commit ec62873), whose figures the sections above quote where they name it, was signed off by ``make signoff`` on a clean checkout with the same figures as release 1.0, and ``signoff run --release`` on its build passed (run record "Release 1.1"). The hand-off views were built from release 1.0's final database and read back by ``make handoff-check`` (pass). For the relayout they were built from run 8's final database, and ``make handoff-check`` passed on them. ``signoff run --release`` on run 8's build passed too.
 
 Open now:
 

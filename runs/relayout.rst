@@ -233,7 +233,7 @@ The sign-off command gave **SIGNOFF PASS** at level ``fowey`` with 29 checks pas
    ir-report        VDD 3.29 mV at (1344.5, 1258.7) um, VSS 2.55 mV at (1302.7, 892.1) um, at 1.25 times the workload's power
    utilization      52,927 cells, 56.3%
 
-``make signoff`` ended without error at 10:05 UTC, 1 h 17 min after its second start. ``make layout-picture`` on its GDS wrote runs/layout.png, and the IR maps are runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png. ``make pins`` wrote doc/pins.rst unchanged, and ``make handoff`` and ``make handoff-check`` on the same build passed.
+``make signoff`` ended without error at 10:05 UTC, 1 h 17 min after its second start. ``make layout-picture`` on its GDS wrote runs/layout.png, and the IR maps are runs/ir_vdd_relayout.png and runs/ir_vss_relayout.png. ``make pins`` wrote doc/pins.rst unchanged, and ``make handoff`` and ``make handoff-check`` on the same build passed. ``signoff run --release`` on that build, with its own output folder, passed with 30 checks at 10:32 UTC, the record check among them.
 
 .. list-table:: Core clock at slow, ``make clock-report`` on the extracted final database
    :header-rows: 1
